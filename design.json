@@ -1,0 +1,42 @@
+{
+  "top": "bowfin_sfa",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/clock_buffer.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_2p_128x64.sv",
+    "rtl/beam_input.sv",
+    "rtl/frame_queue.sv",
+    "rtl/sf_scheduler.sv",
+    "rtl/gold_scrambler.sv",
+    "rtl/beam_insert.sv",
+    "rtl/lane_out.sv",
+    "rtl/ahb_regs.sv",
+    "rtl/bowfin_sfa.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0},
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "bowfin_sfa_tb",
+    "files": ["tb/bowfin_sfa_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=smoke"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/bowfin_model.py",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_lane_symbols_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

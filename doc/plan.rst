@@ -1,0 +1,295 @@
+Bowfin-SFA plan
+===============
+
+Bowfin-SFA sits in a precoding satellite gateway modulator, one block for each cluster of eight spot
+beams. The mapper hands it each beam's physical-layer frames, whose lengths follow their modcods. The
+precoder behind it needs every beam's DVB-S2X superframe to start on the same symbol, with the same
+pilot positions and the same scrambling phase. The block does that by running one common
+capacity-unit (CU) counter for all beams and fitting each beam's frames into the data CUs of that
+common grid. Where a frame does not fit, or has not arrived, the beam sends a dummy CU instead.
+
+The block is one flat level, ``bowfin_sfa``, in ASAP7, with the core clock at 1.0625 GHz (941 ps).
+From the first anchor on every lane sends one symbol per cycle, so the eight lanes carry 8.5 Gsym/s.
+What is seen at the ports and registers, with every rule needed to verify it, is in the interface
+specification (``interface.rst``). This plan explains how the block does it and why it is built
+that way.
+
+Data flow
+---------
+
+Each beam has its own path from west to east::
+
+   mapper -> beam_input -> frame_queue (SRAM) -> beam_insert -> lane_out -> precoder
+                               ^                      ^
+                               |                      |
+                          sf_scheduler (common CU grid, fit decision per beam)
+
+``ahb_regs`` on the north edge holds the configuration and the counters and is the only unit on hclk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 76
+
+   * - unit
+     - copies
+     - contents
+   * - ``beam_input``
+     - 8
+     - registered valid/ready symbol port with a two-entry skid buffer, symbol pairing into 64-bit
+       words, start-of-frame tracking against the descriptor length, descriptor queue in flops
+       (``DESC_DEPTH`` entries of length and dummy flag)
+   * - ``frame_queue``
+     - 8
+     - one ``fakeregfile_128x64`` behind ``sram_2p_128x64``, write staging, pointers and occupancy,
+       frame start words, a prefetch buffer after the read register, the slot reader
+   * - ``sf_scheduler``
+     - 1
+     - header, CU and pilot counters, data CUs left, anchor handling, the fit-and-advance decision
+       for all beams with one registered copy of the decision per beam
+   * - ``beam_insert``
+     - 8
+     - start, format, pilot and dummy symbols, Gold scrambler, rotation with saturation, source select
+   * - ``lane_out``
+     - 8
+     - lane output registers and the forwarded clock cell, on one leaf of the clock tree
+   * - ``ahb_regs``
+     - 1
+     - AHB-Lite slave, configuration registers, transfer, pending and active banks, counters and their
+       snapshot bank, every crossing between hclk and core_clk
+
+Superframe grid
+---------------
+
+The scheduler counts the 720 header symbols and then ``SF_CUS`` CUs of 90 symbols, and marks every
+(P + 1)-th CU as a pilot CU for ``PILOT_SPACING`` = P. It sends every beam the same slot in every cycle:
+a header symbol with its index, a pilot symbol with its index, or a data CU slot. The beams can
+therefore never drift apart. The only per-beam choice is what a data CU carries.
+
+At the reset configuration a superframe is 720 + 6798 x 90 = 612,540 symbols, or 576.5 us at
+941 ps. There are floor(6798 / 17) = 399 pilot CUs and 6399 data CUs.
+
+Fit-and-advance decision
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before each data CU every beam at a frame boundary looks at the head of its descriptor queue. It
+starts the frame if it fits in the data CUs left before the next anchor and either is a dummy frame
+or has enough symbols queued: min(180, 90 L), or all of them, which the queue knows once the next
+frame's ``in_sof`` has arrived. Otherwise it sends a dummy CU. The threshold of 180 symbols (two CUs)
+lets the mapper stall for up to 180 cycles inside a frame without an underrun, because the queue
+then drains no faster than the mapper fills it. With 256 symbols in the queue, 76 are left for the
+next frame to start filling before the current one drains.
+
+The decision is taken in the last cycle of the CU before, from registered inputs, and is registered
+again next to each beam's queue controller and insertion unit. Nothing else fans out to all eight
+beams in one cycle. The queue controller pops its prefetch buffer, never the SRAM, so the SRAM's read
+latency is off the decision path.
+
+A descriptor that can never be placed (L = 0, or L greater than all data CUs of a superframe) is
+dropped when it reaches the head of the queue, and its symbols are discarded.
+
+Frame integrity
+~~~~~~~~~~~~~~~
+
+The lanes must follow the descriptors even when the mapper's frames do not. Every frame therefore
+keeps its own start word in the queue, and a started frame always takes exactly 90 L slots:
+
+* a slot whose symbol is late (underrun) gets a dummy symbol, and the late symbol is dropped when it
+  arrives, so later symbols keep their own slots;
+* a frame that ends early (short) is padded with dummy symbols;
+* at the end of its slots the reader jumps to the next frame's start word, so a long frame's extra
+  symbols, and any leftovers after an underrun, are skipped;
+* the prefetcher counts the frame's remaining slots and jumps to the next frame's start word as soon
+  as it has fetched enough, so the next frame's first words are ready at the boundary even after an
+  underrun.
+
+The input stage drops symbols beyond the descriptor's 90 L up to the next ``in_sof``, symbols of a
+frame that the reader has already closed, and symbols with no open frame. A core reset clears every
+queue. The mapper restarts both of its channels with the reset, so the first ``in_sof`` after it
+belongs to the first descriptor after it.
+
+Anchor
+~~~~~~
+
+The anchor register sits at the south pin. Its rising edge reaches the lanes in seven cycles: the
+input register, edge detection, the scheduler, the insertion unit's two stages and the lane register.
+An anchor that does not fall on the natural end of the superframe restarts it (early anchor). A
+superframe that ends with no anchor restarts by itself (missed anchor). Both are counted.
+
+Memories
+--------
+
+Each beam has one ``fakeregfile_128x64``, a two-port 128 x 64 register file of 8.36 by 33.6 um with
+separate read and write clocks, both on core_clk. Its 210 signal pins are on M4 along one 33.6 um
+edge, and it blocks M1 to M4. A word holds two symbols, so each port runs at half rate at most. The
+write mask is tied high. Its Liberty is typical only (218 ps clock to read data, 50 ps setup and
+hold), so sign-off adds a 10% derate, and figures that rest on it are estimates. The platform's
+Verilog model has other ports than its LEF and Liberty, so the project has its own model. A read and a
+write of the same word in one cycle never happen, because the reader only reads words written at
+least two cycles before, and an assertion in ``frame_queue`` checks it.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 12 10 36
+
+   * - clock
+     - source
+     - period
+     - mode
+     - notes
+   * - ``core_clk``
+     - port, chip PLL
+     - 941 ps
+     - func
+     - every beam unit and the SRAMs
+   * - ``fwd_clk0`` to ``fwd_clk7``
+     - generated on ports ``fwd_clk[7:0]``, divide by 1 from core_clk
+     - 941 ps
+     - func
+     - one per lane, edge aligned with its data
+   * - ``hclk``
+     - port
+     - 4 ns
+     - func
+     - ``ahb_regs`` only, asynchronous to core_clk
+   * - ``scan_clk``
+     - port
+     - 10 ns
+     - shift
+     - replaces core_clk and hclk through ``clock_mux`` when ``scan_mode`` is 1
+
+The modes are ``func`` (``scan_mode`` 0, ``scan_en`` 0) and ``shift`` (``scan_mode`` 1, ``scan_en`` 1).
+The forwarded clocks carry 5 ps of uncertainty instead of 28, because a lane's clock and data leave
+on the same source edge and share its jitter.
+
+``core_rst_n`` passes through a two-stage synchronizer on core_clk, for assertion and release alike.
+Asserting it asynchronously would let ``lane_valid`` and the readies fall at any phase of the cycle,
+inside the precoder's or the mapper's sampling window. The synchronized reset clears every core
+register on the next edge, and also forces ``in_ready`` and ``desc_ready`` low through a gate, an
+ordinary core_clk path. ``lane_valid`` is cleared only through the D input of its lane register, so
+the lane pins have no gate after their registers. ``hresetn`` is released synchronously to hclk, as AHB
+requires, so it is used directly as the hclk domain's synchronous reset and a transfer in the first
+cycle after it is taken. Every clock gate's enable includes its domain's reset, so gated registers do
+reset. A reset of one domain alone leaves the other running.
+
+The minimum core reset is 16 core_clk cycles. It covers the two synchronizer stages and three hclk
+edges, so the hclk side always sees the core in reset and can end a held transfer and re-apply the
+configuration afterwards.
+
+Crossings
+~~~~~~~~~
+
+All crossings pass through the ``sync_2ff`` wrapper.
+
+* Configuration, hclk to core. An apply first copies the hclk registers into a transfer bank, which
+  has no reset and holds still until the core has copied it, then raises a four-phase request. The
+  core copies the transfer bank into its pending bank and acknowledges, and the pending bank becomes
+  active at the next superframe start. A write of a configuration register during the copy cannot
+  happen, because the ``APPLY`` write is held in wait states. The automatic apply after a core reset
+  uses the same bank, so software writes during it cannot reach the copy either.
+* Counters, core to hclk. A snapshot request copies every counter into the snapshot bank on one
+  core edge, and the hclk side reads it once the acknowledge has returned.
+* Core reset state into hclk, for ``STATUS`` and to end held transfers.
+
+The anchor is synchronous to core_clk and is not a crossing.
+
+Test
+~~~~
+
+Full scan: every flop except those of the core reset synchronizer is replaced by a scan flop, in 16
+chains (``scan_in[15:0]``, ``scan_out[15:0]``), 15 on the core_clk tree and one on the hclk tree, so no
+lock-up latch is needed. No chain ends on a synchronizer's first stage. Clock gates are ASAP7 ``ICGx*``
+cells behind ``clock_gate``, sized to their group, with the test enable on ``scan_en``. ASAP7 scan
+flops have no asynchronous reset, so every flop uses a synchronous reset.
+
+Floorplan
+---------
+
+The cell area is about 49,000 cells of about 0.14 um2, or 6,860 um2, plus 8 x 8.36 x 33.6 = 2,247 um2
+of SRAM. At 52% starting utilization the core needs about 17,500 um2, which at 1.4 tall to 1 wide is
+about 112 by 157 um. A column of four SRAMs is 134.4 um. With halos and a band of about 15 um on the
+north edge for ``ahb_regs`` the core must be about 150 um tall, which fits. The placed trial confirms
+the figures.
+
+The data flows west to east in eight horizontal stripes, beam 0 at the top, and from west to east
+the bands are:
+
+#. the eight ``beam_input`` units, each beside its pins, because only 301 ps of the cycle remain
+   after the mapper's 612 ps;
+#. SRAM column A (beams 0, 2, 4, 6), orientation MY, pins facing east;
+#. the central channel, with the eight queue controllers each beside its SRAM's pin edge and
+   ``sf_scheduler`` at its centre;
+#. SRAM column B (beams 1, 3, 5, 7), orientation R0, pins facing west into the same channel;
+#. the eight ``beam_insert`` and ``lane_out`` units, each beside its lane's pins.
+
+SRAM row k holds beams 2k and 2k+1 and spans their two stripes. Write data crosses column A and read
+data crosses column B. Only M6 runs east to west over a macro (M5 and M7 are vertical). That gives
+about 525 tracks per macro height for about 160 wires a row, so the M6 straps over the columns can stay
+sparse. The channel is sized for the controllers and up to eight hold buffers on each SRAM input.
+
+Pins: the west edge carries each beam's symbol and descriptor ports in its stripe, beam 0 at the top.
+The east edge carries each lane's 34 data pins and its ``fwd_clk`` together, lane 0 at the top, with
+``core_clk`` and ``scan_clk`` at mid-height between lanes 3 and 4. AHB is on the north edge.
+``core_rst_n``, ``anchor`` and the scan ports are on the south edge, and the anchor register sits at its
+pin.
+
+The scripts find macros, pins and instances by query and place them from these rules.
+
+Power grid
+----------
+
+The grid is M1 rails, M5 and M6 straps (the M5 straps also cross each SRAM's M4 supply pins) and a
+mesh on M7 to M9. The block's supply pins are its top straps. Signal routing stays on M1 to M7. Static
+IR drop must stay within 2.5% of each rail at SS, counting 3.5 mW for each SRAM (an estimate).
+
+Clock tree
+----------
+
+The core_clk root is the scan clock mux at the east pin, at mid-height, so the lanes are the nearest
+sinks. The 350 ps insertion limit applies at every core_clk sink and at the ``fwd_clk`` pins. A lane's
+forwarded clock leaves its lane's leaf through a clock buffer and then the same kind of output buffer
+as the data, so that its path repeats the data's clock to output. Lane leaves are therefore the
+earliest sinks (about 250 ps or less), so that the forwarded clocks reach their pins within 350 ps,
+and every other sink stays within 80 ps of them. Every other port register (west inputs and readies,
+anchor) stays within 25 ps of the mean arrival, on leaves of equal depth. SRAM clock pins stay within
+40 ps of their staging and pointer registers, so that hold repair at the SRAM inputs stays small. The
+tree uses LVT or SLVT buffers on M5 to M7. hclk has its own small tree in the north band.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - figure
+   * - setup at SS
+     - 941 ps less 28 ps uncertainty, 5% OCV on launch and capture paths
+   * - hold
+     - 8 ps uncertainty, at SS and FF
+   * - SRAM read
+     - 218 ps typical plus 10% derate, about 240 ps, into a register in the channel
+   * - SRAM inputs
+     - 55 ps setup and hold after derate, about 30 ps of hold buffering at FF with no skew
+   * - west input to first register
+     - 941 - 612 - 28 = 301 ps
+   * - anchor to first register
+     - 941 - 380 - 28 = 533 ps
+   * - AHB inside the block
+     - 4000 - 1800 - 28 = 2172 ps
+   * - lane pins
+     - data within 35 ps of the lane's forwarded clock edge at SS and FF, 5 ps uncertainty and 5% OCV
+       below the shared leaf
+   * - cell flavours
+     - SLVT at most 28% of cells, LVT unrestricted
+
+Size
+----
+
+``DESC_DEPTH`` is the size parameter (planned 16, 8 to 24 allowed). Hold buffers at the SRAM inputs,
+scan hold repair and the clock tree add several thousand cells after synthesis, so the depth is set
+once, from the placed count of the first trial, to bring the placed count nearest 49,000. Throughput
+does not depend on it.
