@@ -135,15 +135,18 @@ pairing are:
 * Every other descriptor has exactly one frame on the symbol channel, which starts with a symbol with
   ``in_sof`` high. A frame should hold 90 L symbols. The block tolerates other counts as described
   under Frame integrity.
-* A frame's first symbol is accepted only after its descriptor has been accepted. The block holds
-  ``in_ready`` low as needed, so the mapper may send descriptors and symbols independently.
+* The mapper may send descriptors and symbols independently. A frame's first symbol may be accepted
+  before its descriptor. It then waits in the input stage, with ``in_ready`` low, until the descriptor
+  has been accepted. Nothing is lost and the order is kept.
 * Symbols that arrive with no frame open (after a core reset, or after a dropped or closed frame) are
   discarded up to the next ``in_sof``.
 
 A symbol is written to the beam's queue two to a word, and every frame starts on a new word. A frame
 with an odd number of symbols leaves the last word half used.
 
-The symbol queue holds 256 symbols (128 words). While it is full, ``in_ready`` is low.
+The symbol queue holds 256 symbols (128 words). While it is full, ``in_ready`` is low. The
+descriptor queue also holds the frame being sent and the frames whose symbols are still arriving, so
+``desc_ready`` can be low while fewer than ``DESC_DEPTH`` frames wait to start.
 
 Superframe
 ----------
@@ -247,8 +250,9 @@ Before each data CU, every beam that is not in the middle of a frame decides wha
 the descriptor at the head of its queue, with length L:
 
 #. If L = 0, or L is greater than D of the active configuration, the descriptor is dropped and the
-   beam's ``DROPPED`` counter counts it. A dropped frame's symbols, if any, are discarded. The next
-   descriptor is not looked at before the next data CU.
+   beam's ``DROPPED`` counter counts it. This holds for dummy descriptors too. A dropped frame that is
+   not a dummy and has L of at least 1 still takes its own ``in_sof``, and its symbols are discarded.
+   The next descriptor is not looked at before the next data CU.
 #. The frame starts in this CU if L is at most the number of data CUs left in the superframe, this one
    included, and either the dummy flag is set, or the queue holds at least min(180, 90 L) symbols of the
    frame, or all of the frame's symbols have arrived (its last symbol has been followed by the next
@@ -266,13 +270,19 @@ Frame integrity
 ~~~~~~~~~~~~~~~
 
 A started frame takes exactly 90 L symbol slots. Its symbols fill them in order. A slot whose symbol
-has not arrived yet is an **underrun**: it is sent as a dummy symbol, and the beam's ``UNDERRUN``
+has not arrived in time is an **underrun**: it is sent as a dummy symbol, and the beam's ``UNDERRUN``
 counter counts the slot. The late symbol is not sent in a later slot. It is discarded, because the
-frame's later symbols keep their own slots. A frame whose symbols end before its slots (a **short
-frame**) is padded with dummy symbols and counted once in ``SHORT``. A frame with more than 90 L symbols
-(a **long frame**) is counted once in ``LONG``, and its extra symbols are discarded up to the next
-``in_sof``. Symbols that arrive for a frame whose slots are already used up are discarded. None of these
-moves a later frame: each frame starts at its own ``in_sof``.
+frame's later symbols keep their own slots. Symbols 2k and 2k+1 of a frame share a word, and a
+symbol is in time when both are accepted at least 24 cycles before its slot leaves the lane. A symbol
+accepted after its slot has left is always an underrun, and in between the outcome is free.
+
+A frame whose symbols end before its slots (a **short frame**) is padded with dummy symbols and counted
+once in ``SHORT``. The block knows that a frame has ended once the next frame's ``in_sof`` has been
+accepted, or when the frame's last word is half used. Until then a missing symbol is an underrun. A
+frame with more than 90 L symbols (a **long frame**) is counted once in ``LONG``, at its first extra
+symbol, and its extra symbols are discarded up to the next ``in_sof``. Symbols that arrive for a frame
+whose slots are already used up are discarded. None of these moves a later frame: each frame starts at
+its own ``in_sof``.
 
 Anchor
 ------
@@ -283,12 +293,16 @@ of the new superframe is on the lanes from edge c+7 (``lane_sfm`` high for that 
 superframe continues from there.
 
 * The first anchor after a core reset starts the lanes. Until then ``lane_valid`` is low. From then on
-  ``lane_valid`` stays high until the next core reset.
+  ``lane_valid`` stays high until the next core reset. The first anchor is neither early nor on time
+  and is not counted in ``EARLY_ANCHORS``.
 * An anchor is **on time** when its first header symbol is exactly where the current superframe would
   have started the next one anyway. Nothing else happens.
-* An anchor at any other point is **early**. The current superframe is cut and the header starts at
-  edge c+7. Frames in flight are closed at once and their remaining symbols are discarded. The
-  ``EARLY_ANCHORS`` counter counts it.
+* An anchor at any other point, the header included, is **early**. The current superframe is cut and
+  the header starts at edge c+7. Frames and dummy frames in flight are closed at once and their
+  remaining symbols are discarded. A frame whose start was decided but whose first slot has not been
+  sent stays at the head of the queue. The ``EARLY_ANCHORS`` counter counts it. A frame cut this way
+  is not a short frame. Whether its discarded symbols count it as a long frame is not specified.
+* ``anchor`` held high through a core reset is not an anchor when the reset ends: it must fall first.
 * When a superframe ends with no anchor on time, the next superframe starts on its own, and
   ``MISSED_ANCHORS`` counts it.
 
@@ -306,6 +320,11 @@ beam) are written by software on hclk. They have no effect until an apply:
    with an OKAY response. This takes at most 16 hclk cycles.
 #. The pending bank becomes the active bank at the start of the next superframe (on time, early or
    after a missed anchor). So a seed, index or length never changes inside a superframe.
+
+The bank changes at edge h-3, where h is the edge at which the superframe's first header symbol
+appears on the lanes (h = c+7 for an anchor launched at edge c). An ``APPLY`` whose write completes
+before edge h-7 takes effect in that superframe. One whose address phase comes after edge h-4 takes
+effect in the next. In between the order is free.
 
 Writes to the configuration registers during a held ``APPLY`` are not possible, because the bus is held.
 A second ``APPLY`` before the next superframe start replaces the pending bank.
@@ -426,12 +445,12 @@ of ordinary registers complete with no wait state. A transfer ends with an ERROR
 with ``hreadyout`` low and ``hresp`` high, then one with both high) and has no effect when:
 
 * ``hsize`` is not 2 (word), or ``haddr[1:0]`` is not 0;
-* it writes 0 to ``SEED`` b or to ``SF_CUS``;
+* it writes a value whose ``SEED`` field (bits 17:0) or ``SF_CUS`` field (bits 12:0) is 0;
 * it writes ``APPLY`` or ``SNAPSHOT`` while the core is in reset (``STATUS`` bit 0), or the core enters
   reset while the write is held.
 
 Reads of unmapped addresses return 0, and writes to them or to read-only registers are ignored, both
-with OKAY.
+with OKAY. A write of ``APPLY`` or ``SNAPSHOT`` with bit 0 clear does nothing and ends with OKAY at once.
 
 Resets
 ------
@@ -475,7 +494,8 @@ Where requests meet
      - cannot happen: the bus is held during the apply
    * - ``APPLY`` and a superframe start in the same cycle
      - the copy into the pending bank and the move into the active bank are ordered: a pending bank
-       completed before the start edge becomes active at it, otherwise at the next start
+       completed before the start edge becomes active at it, otherwise at the next start (see
+       Configuration for the window in which the order is free)
    * - ``SNAPSHOT`` and counter events in the same cycle
      - the snapshot holds the counters as they are before that edge's events
    * - ``SNAPSHOT`` or ``APPLY`` during core reset
@@ -491,4 +511,7 @@ Where requests meet
    * - core reset and traffic on any channel
      - nothing is accepted while the core is in reset; all held frames are lost
    * - ``hresetn`` and a held ``APPLY`` or ``SNAPSHOT``
-     - the transfer is abandoned; the core side finishes the copy, and the next request waits for it
+     - the transfer is abandoned; whether the copy still happens is free, but a copy that has started
+       finishes, and the next request waits for it
+   * - a frame's first symbol and its descriptor
+     - either order, or the same edge; the symbol waits in the input for its descriptor

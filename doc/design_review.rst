@@ -1,0 +1,137 @@
+Bowfin-SFA design review
+========================
+
+The plan was reviewed before any design work by readers who had only the requirements and the plan.
+They worked concrete cases through it and reported faults that they could show. R1 to R16 come from the
+first review of the plan, and S1 to S6 from a second reading of the fixed plan. Each fault was fixed in
+the plan or the interface specification before the RTL was written, and each has a test or a run that
+shows the fix. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - No enable fires during core reset, so gated counters, shadows and descriptor entries keep random
+       values, and the fit decision and ``in_ready`` go unknown
+     - serious
+     - every clock gate's enable includes its domain's reset
+     - bench ``resets`` (counters read in the first cycle after each reset); gate-level runs from random
+       starts (sign-off gatesim); four-state run
+   * - R2
+     - A NONSEQ write sampled on the first hclk edge after ``hresetn`` rises is dropped but answered OKAY
+     - serious
+     - ``hresetn`` is a synchronous hclk input, used directly
+     - bench ``resets``: write and read back in the first cycle after ``hresetn``
+   * - R3
+     - ``in_ready`` still high at the first edge of core reset; the mapper sees a handshake that is lost
+     - serious
+     - synchronized reset forces the readies low through a gate; with S3 the whole reset is
+       synchronous, and a core reset discards every transfer in flight by definition (S1)
+     - bench ``resets``: readies low and no effect of valid inputs while in reset
+   * - R4
+     - A frame of 179 symbols for a 180-symbol descriptor moves every later frame by one symbol
+     - serious
+     - frame start words, exact 90 L slots, padding and skipping, input drops to the next ``in_sof``
+     - bench ``integrity``
+   * - R5
+     - L = 1 against a 180-symbol threshold with no more data behind it never starts
+     - serious
+     - start threshold min(180, 90 L)
+     - bench ``integrity``
+   * - R6
+     - Discards owed after an underrun eat the next frame's first symbols
+     - serious
+     - per-frame start words; the reader skips a closed frame's leftovers
+     - bench ``integrity``
+   * - R7
+     - Per-beam scrambling of pilot CUs breaks their orthogonality (13 - 3j over 90 symbols)
+     - serious
+     - pilot CUs are sent unrotated; the scrambler still advances through them
+     - model ``--check``; bench compares pilot symbols exactly
+   * - R8
+     - 270, 450 and 90 are 2 mod 4, so no set of rows is orthogonal over the whole field
+     - serious
+     - beam-specific spans of whole periods and common tails
+     - model ``--check``; bench compares header symbols exactly
+   * - R9
+     - A configuration apply has no completion, and a write during the copy is taken half old, half new
+     - serious
+     - ``APPLY`` held in wait states until the core has copied; active at the next superframe start;
+       re-applied after core reset
+     - bench ``registers`` and ``resets``
+   * - R10
+     - Anchor latency counted from the sampling edge is one cycle longer than from the pin
+     - minor
+     - latency is pin to pin: first header at edge c+7
+     - bench ``anchors``
+   * - R11
+     - A balanced tree plus the forwarded clock path exceeds the 350 ps insertion limit
+     - serious
+     - root at the east pin, lane leaves earliest, forwarded clock through a clock buffer
+     - own insertion script on the routed layout (first routed run)
+   * - R12
+     - 28 ps uncertainty and mux OCV leave no room in the ±35 ps lane window
+     - serious
+     - 5 ps uncertainty on the forwarded clocks; a buffer, not a mux, forwards the clock
+     - sign-off timing of the lane outputs; own per-lane table (first routed run)
+   * - R13
+     - No budget for the clock spread of port registers
+     - serious
+     - port registers within ±25 ps of the mean on leaves of equal depth; lane offsets listed
+     - sign-off clocks check; own spread script (first routed run)
+   * - R14
+     - A 49,000-cell netlist grows to 56,000 to 61,000 placed cells
+     - serious
+     - ``DESC_DEPTH`` set from the placed count of the trial; write mask tied high
+     - placed cell count in the trial run record
+   * - R15
+     - The throughput figure is 8.0 even when every CU is dummy
+     - serious
+     - second figure ``payload_fill_pct`` over a workload whose frames fill the data CUs
+     - bench ``workload``; goal in the limits
+   * - R16
+     - Minor faults: pin count, routing direction over macros, weak clock gates, zero seed, multi-cycle
+       anchor, snapshot cleared under a read, configuration lost at core reset, core height, SRAM clock
+       skew
+     - minor
+     - each fixed in the plan
+     - floorplan check script; bench ``registers`` (seed 0), ``anchors`` (long pulse), ``resets``
+   * - S1
+     - A core reset while descriptors run frames ahead pairs every later frame with the wrong descriptor
+     - serious
+     - the mapper restarts both channels with the core reset; the first ``in_sof`` after it belongs to
+       the first descriptor after it (interface, Resets)
+     - bench ``resets``
+   * - S2
+     - A frame that ends before its start threshold blocks its beam for ever
+     - serious
+     - a frame also starts when all its symbols are in, known from the next frame's ``in_sof``
+     - bench ``integrity``
+   * - S3
+     - Asynchronous reset assertion switches ``lane_valid`` and the readies in mid-cycle
+     - serious
+     - both edges of ``core_rst_n`` synchronized; ``lane_valid`` cleared only through its register's D
+       input; ready forcing timed as an ordinary path
+     - bench ``resets`` (outputs change only at edges); sign-off timing
+   * - S4
+     - The automatic re-apply copies registers that software can be changing
+     - serious
+     - every apply first loads an hclk transfer bank with no reset, held still until the core has copied it
+     - bench ``resets`` (writes during the automatic apply)
+   * - S5
+     - After an underrun the late skip damages the complete frames that follow
+     - serious
+     - the prefetcher counts the frame's remaining slots and jumps to the next start word once it has
+       fetched enough
+     - bench ``integrity``
+   * - S6
+     - It is not stated whether dummy and zero-length descriptors have symbols
+     - serious
+     - stated: they have no symbols and no ``in_sof``, and pairing passes over them
+     - bench ``integrity``
