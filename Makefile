@@ -1,0 +1,34 @@
+# Bowfin-SFA: verification, implementation and sign-off
+# Long runs write under build/, which may be a link to a cache folder.
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+JOBS ?= 8
+CONFIG := signoff/bowfin_sfa.toml
+
+.PHONY: all model cases bench ci early signoff clean
+
+all: place
+
+# reference model self-checks and generated bench vectors
+model:
+	$(PYTHON) model/bowfin_model.py --check
+
+cases:
+	$(PYTHON) model/bowfin_model.py --write-cases
+
+# function checks on the RTL
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
+
+include flow/flow.mk
+
+# what CI runs on every landing
+ci: model bench place check-floorplan early
+
+early: $(PLACED_ODB)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) -j $(JOBS) --out build/signoff/early
+
+clean:
+	rm -rf build/*
