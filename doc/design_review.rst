@@ -21,19 +21,19 @@ shows the fix. Bench runs are named by their ``+test`` argument.
        values, and the fit decision and ``in_ready`` go unknown
      - serious
      - every clock gate's enable includes its domain's reset
-     - bench ``resets`` (counters read in the first cycle after each reset); gate-level runs from random
-       starts (sign-off gatesim); four-state run
+     - bench ``smoke``, ``core_reset``, ``hreset`` (counters read 0 after each reset); gate-level runs
+       from random starts (sign-off gatesim, first routed run); four-state run (first routed run)
    * - R2
      - A NONSEQ write sampled on the first hclk edge after ``hresetn`` rises is dropped but answered OKAY
      - serious
      - ``hresetn`` is a synchronous hclk input, used directly
-     - bench ``resets``: write and read back in the first cycle after ``hresetn``
+     - bench ``hreset``: write and read back in the first cycle after ``hresetn``
    * - R3
      - ``in_ready`` still high at the first edge of core reset; the mapper sees a handshake that is lost
      - serious
      - synchronized reset forces the readies low through a gate; with S3 the whole reset is
        synchronous, and a core reset discards every transfer in flight by definition (S1)
-     - bench ``resets``: readies low and no effect of valid inputs while in reset
+     - bench ``core_reset``, ``reset_sweep``: readies low and no effect of valid inputs while in reset
    * - R4
      - A frame of 179 symbols for a 180-symbol descriptor moves every later frame by one symbol
      - serious
@@ -64,7 +64,7 @@ shows the fix. Bench runs are named by their ``+test`` argument.
      - serious
      - ``APPLY`` held in wait states until the core has copied; active at the next superframe start;
        re-applied after core reset
-     - bench ``registers`` and ``resets``
+     - bench ``registers`` and ``core_reset``
    * - R10
      - Anchor latency counted from the sampling edge is one cycle longer than from the pin
      - minor
@@ -101,13 +101,14 @@ shows the fix. Bench runs are named by their ``+test`` argument.
        skew
      - minor
      - each fixed in the plan
-     - floorplan check script; bench ``registers`` (seed 0), ``anchors`` (long pulse), ``resets``
+     - floorplan check script; bench ``registers`` (seed 0, snapshot during reset), ``anchors`` (long
+       pulse), ``core_reset`` (configuration after reset)
    * - S1
      - A core reset while descriptors run frames ahead pairs every later frame with the wrong descriptor
      - serious
      - the mapper restarts both channels with the core reset; the first ``in_sof`` after it belongs to
        the first descriptor after it (interface, Resets)
-     - bench ``resets``
+     - bench ``core_reset``
    * - S2
      - A frame that ends before its start threshold blocks its beam for ever
      - serious
@@ -118,18 +119,18 @@ shows the fix. Bench runs are named by their ``+test`` argument.
      - serious
      - both edges of ``core_rst_n`` synchronized; ``lane_valid`` cleared only through its register's D
        input; ready forcing timed as an ordinary path
-     - bench ``resets`` (outputs change only at edges); sign-off timing
+     - bench ``core_reset``, ``reset_sweep`` (outputs change only at edges); sign-off timing
    * - S4
      - The automatic re-apply copies registers that software can be changing
      - serious
      - every apply first loads an hclk transfer bank with no reset, held still until the core has copied it
-     - bench ``resets`` (writes during the automatic apply)
+     - bench ``core_reset`` (writes during the automatic apply)
    * - S5
      - After an underrun the late skip damages the complete frames that follow
      - serious
      - the prefetcher counts the frame's remaining slots and jumps to the next start word once it has
        fetched enough
-     - bench ``integrity``
+     - bench ``integrity``, ``saturation``
    * - S6
      - It is not stated whether dummy and zero-length descriptors have symbols
      - serious

@@ -79,10 +79,12 @@ $(GLOBAL_PLACED_ODB): $(PDN_ODB) constraints/func.sdc $(FLOW_SCRIPTS)/load.tcl $
 $(PLACED_ODB): $(GLOBAL_PLACED_ODB) constraints/func.sdc $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/place.tcl
 	$(OPENROAD_STAGE) $(FLOW_SCRIPTS)/place.tcl 2>&1 | tee $(FLOW_LOGS)/3_3_place.log
 
-$(PLACED_PICTURE): $(PLACED_ODB) $(FLOW_SCRIPTS)/picture.py
+$(PLACED_PICTURE): $(PLACED_ODB) $(FLOW_SCRIPTS)/picture_boxes.tcl $(FLOW_SCRIPTS)/picture.py
 	rm -f $@
-	QT_QPA_PLATFORM=offscreen klayout -z -rd def_file=$(FLOW_BUILD)/3_3_place.def -rd png=$@ \
-		-rd settings=$(FLOW_SETTINGS) -r $(FLOW_SCRIPTS)/picture.py > $(FLOW_LOGS)/3_4_picture.log 2>&1
+	PICTURE_ODB=$(PLACED_ODB) PICTURE_BOXES=$(FLOW_BUILD)/reports/place_boxes.txt \
+		openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/picture_boxes.tcl > $(FLOW_LOGS)/3_4_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen klayout -z -rd boxes=$(FLOW_BUILD)/reports/place_boxes.txt -rd png=$@ \
+		-r $(FLOW_SCRIPTS)/picture.py >> $(FLOW_LOGS)/3_4_picture.log 2>&1
 	test -s $@
 
 # Floorplan and scan targets held against the placed design, on the last placed database

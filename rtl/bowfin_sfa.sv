@@ -1,6 +1,6 @@
 // Bowfin-SFA multi-beam superframe aligner
 module bowfin_sfa #(
-  parameter int DESC_DEPTH = 16
+  parameter int DESC_DEPTH = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -1,0 +1,42 @@
+Bowfin-SFA runs
+===============
+
+One row for each run that decided something. Slack figures are at SS (0.63 V, 100 C) with 5% OCV
+and the specification's uncertainty, from OpenROAD's placement-based parasitic estimate until
+routing. Before the clock tree is built the clocks are ideal, so the forwarded lane clocks count no
+latency and the lane outputs' slack is not yet meaningful (see the records). Cells are placed
+standard cells without tap and end cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 10 10 12 10 9 9 14
+
+   * - run
+     - stage reached
+     - WNS core_clk (ps)
+     - WNS lanes (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells / area (um2)
+   * - ``trial-01``
+     - detailed placement
+     - -8.7
+     - -71.1
+     - -15.79
+     - +10
+     - n/a
+     - n/a
+     - 60,179 / 12,258
+   * - ``trial-02``
+     - detailed placement
+     - +12.9
+     - -72.0
+     - -16.10
+     - +10
+     - 0 tiles
+     - n/a
+     - 49,155 / 10,570
+
+Records: ``trial-01-02.rst``.
