@@ -107,12 +107,43 @@ frame that the reader has already closed, and symbols with no open frame. A core
 queue. The mapper restarts both of its channels with the reset, so the first ``in_sof`` after it
 belongs to the first descriptor after it.
 
+Pipeline
+~~~~~~~~
+
+Each beam's path, from the west pins:
+
+* ``beam_input`` registers the descriptor port and writes the queue entry on the next edge. Symbols
+  enter a two-entry skid buffer straight from the pins, so ``in_ready`` comes from a register. One
+  cycle of pairing logic then forms a 64-bit word (symbol 2k in bits 31:0, 2k+1 in bits 63:32). Every
+  frame starts on a new word, and an odd last symbol leaves bits 63:32 at zero, never sent.
+* Each descriptor entry also keeps its frame's start and end words and symbol count, so the queue
+  needs no separate start FIFO. An entry is freed once the reader has closed the frame and the input
+  and the prefetcher have passed it, which is why ``desc_ready`` can fall before ``DESC_DEPTH``
+  frames wait to start.
+* ``frame_queue`` stages the word and writes the SRAM on the next edge. A word can be read two edges
+  after its write. The prefetcher issues reads into the macro's read register and then a four-entry
+  circular prefetch buffer, each entry tagged with its frame and position. It counts the frame's
+  remaining slots and moves to the next frame's start word once it has fetched enough.
+* The reader compares the head of the prefetch buffer with the slot that is due and registers the
+  symbol, or the dummy flag, in step with the slot stream that ``beam_insert`` gets.
+* ``sf_scheduler`` keeps one set of counters. It takes the decision when the counters stand at symbol
+  88 of a CU (or header symbol 718), registers it once per beam, and ``frame_queue`` applies it on the
+  edge before the data CU's first slot. A registered copy of the slot stream goes to each beam's
+  queue, and a second copy, one cycle later, to each beam's ``beam_insert``.
+* ``beam_insert`` decodes the slot into its first register, forms the field bit and the rotation in
+  its second and selects the output into its third. ``lane_out`` adds the lane register.
+
+The anchor travels: pin register at c+1, counters and the queues' slot copies at c+2, the insertion
+units' slot copy at c+3, ``beam_insert`` at c+4 to c+6, and the lane register at c+7. ``sf_start`` is
+registered at c+3 and taken by ``ahb_regs`` at c+4, which is h-3 for a header at h = c+7, so the last
+symbols of the old superframe keep the old configuration.
+
 Anchor
 ~~~~~~
 
 The anchor register sits at the south pin. Its rising edge reaches the lanes in seven cycles: the
-input register, edge detection, the scheduler, the insertion unit's two stages and the lane register.
-An anchor that does not fall on the natural end of the superframe restarts it (early anchor). A
+input register, the scheduler's counters, the slot copies, the insertion unit's three stages and the
+lane register. An anchor that does not fall on the natural end of the superframe restarts it (early anchor). A
 superframe that ends with no anchor restarts by itself (missed anchor). Both are counted.
 
 Memories
