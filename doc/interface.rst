@@ -124,7 +124,7 @@ straight from registers (through a gate that forces them low in reset), so a tra
 edge at which valid and ready are both high, and the mapper may hold or change valid freely.
 
 The **descriptor channel** carries one descriptor for each frame: the length L in CUs (11 bits) and
-the dummy flag. Each beam queues up to ``DESC_DEPTH`` descriptors (16 in this design); ``desc_ready``
+the dummy flag. Each beam queues up to ``DESC_DEPTH`` descriptors (8 in this design); ``desc_ready``
 is low while the queue is full.
 
 The **symbol channel** carries the frames' symbols, in the order of their descriptors. The rules for

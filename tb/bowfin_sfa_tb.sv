@@ -12,10 +12,20 @@ module bowfin_sfa_tb;
   localparam int NEVER = 32'h3FFF_FFFF;
 
   // No pipeline depth is fixed between the input, the decision and the lanes, so we allow margins. A
-  // symbol accepted MARGIN cycles before its slot must be sent, and a counted event may lead its lane
-  // symbol by up to PIPE cycles.
+  // frame whose threshold is in MARGIN cycles before its CU must start, and a counted event may lead its
+  // lane symbol by up to PIPE cycles. IN_TIME is the specification's own bound for a symbol's word.
   localparam int MARGIN = 32;
   localparam int PIPE = 40;
+  localparam int IN_TIME = 24;
+
+  // A first symbol that comes before its descriptor waits with in_ready low. The ready is registered, so
+  // we allow the symbols already on their way into the input stage.
+  localparam int AHEAD_LIMIT = 3;
+
+  // descriptor queue depth of this design; a registered ready may fall one entry early. The readies have
+  // no stated rise time after a core reset, so we leave them RECOVERY cycles.
+  localparam int DESC_DEPTH = 8;
+  localparam int RECOVERY = 40;
 
   localparam int COUNTERS = 4 * BEAMS + 3;
   localparam int C_UNDERRUN = 0;
@@ -82,6 +92,7 @@ module bowfin_sfa_tb;
     int desc_time;
     int allin_time;
     int start_time;
+    int ahead;
     int accepted[$];
 
     function new(int id, int length, bit dummy, int nsym, int stall_at, int stall_len);
@@ -190,6 +201,16 @@ module bowfin_sfa_tb;
     end
   end
 
+  // core_clk edges before a time (strict) or up to it; edge n is at core_low + (n - 1) periods
+  function automatic int edges_before(realtime at, bit strict);
+    longint low_ps = longint'(core_low * 1000.0 + 0.5);
+    longint period_ps = low_ps + longint'(core_high * 1000.0 + 0.5);
+    longint at_ps = longint'(at * 1000.0 + 0.5) - longint'(strict);
+    if (at_ps < low_ps)
+      return 0;
+    return int'((at_ps - low_ps) / period_ps + 1);
+  endfunction
+
   logic hready_seen = 1'b1;
   logic hresp_seen = 1'b0;
   logic hresetn_seen = 1'b0;
@@ -208,7 +229,19 @@ module bowfin_sfa_tb;
     end
   end
 
-  initial forever #5.0 scan_clk = ~scan_clk;
+  realtime scan_rise_time = 0;
+  int scan_edges = 0;
+
+  initial begin
+    forever begin
+      #5.0;
+      scan_edges++;
+      scan_rise_time = $realtime;
+      scan_clk = 1'b1;
+      #5.0;
+      scan_clk = 1'b0;
+    end
+  end
 
   // Loop bounds held in variables, so that the simulator keeps the loops rolled
   int beam_count = BEAMS;
@@ -385,7 +418,6 @@ module bowfin_sfa_tb;
   bit cand_from_queue = 0;
   apply_t cand_record;
   apply_t applies[$];
-  int last_apply_serial = 0;
 
   int anchor_due[$];
   pulse_t anchor_plan[$];
@@ -401,6 +433,10 @@ module bowfin_sfa_tb;
 
   counter_event_t events[$];
   int underruns_seen[BEAMS];
+  int ahead_most = 0;
+  int sof_before_descriptor = 0;
+  int sof_with_descriptor = 0;
+  int queued_most = 0;
 
   bit core_held = 1;
   int core_fall = 0;
@@ -563,7 +599,7 @@ module bowfin_sfa_tb;
       for (int k = 0; k <= last; k++)
         void'(applies.pop_front());
     end
-    if (applies.size() > 0 && applies[0].t_start < t) begin
+    if (applies.size() > 0 && applies[0].t_start < t - 4) begin
       if (cand_count == 2) begin
         fail("bench: two open configurations at one superframe start");
       end else begin
@@ -653,12 +689,14 @@ module bowfin_sfa_tb;
     for (int b = 0; b < beam_count; b++) begin
       if (lanes_on && state[b] != IDLE) begin
         if (kind == START_EARLY) begin
+          // a cut frame is never short; whether its discarded symbols make it long is left open
           if (state[b] == IN_FRAME) begin
+            Frame f = current[b];
+            int first = f.start_time;
+            if (f.accepted.size() > CU * f.length && f.accepted[CU * f.length] < first)
+              first = f.accepted[CU * f.length];
             frames_cut[b]++;
-            if (current[b].nsym < CU * current[b].length)
-              add_event(beam_counter(b, C_SHORT), current[b].start_time - PIPE, NEVER, 1);
-            if (current[b].nsym > CU * current[b].length)
-              add_event(beam_counter(b, C_LONG), current[b].start_time - PIPE, NEVER, 1);
+            add_event(beam_counter(b, C_LONG), first - PIPE, NEVER, 1);
           end
         end else begin
           fail($sformatf("beam %0d: frame runs past the end of the superframe", b));
@@ -671,11 +709,11 @@ module bowfin_sfa_tb;
     add_event(C_SUPERFRAMES, t - PIPE, t, 0);
     if (kind == START_EARLY)
       add_event(C_EARLY, t - 7, t, 0);
-    if (kind == START_FIRST)
-      add_event(C_EARLY, t - 7, t, 1);
     if (kind == START_MISSED)
       add_event(C_MISSED, t - PIPE, t, 0);
-    start_lo = (kind == START_EARLY || kind == START_FIRST) ? t - 6 : t - 20;
+    // the bank moves at edge t-3: an APPLY done before edge t-7 is in, one whose address phase comes
+    // after edge t-4 is out, and one in between may go either way
+    start_lo = t - 7;
     lanes_on = 1;
     pos = 0;
     header_done = 0;
@@ -810,6 +848,19 @@ module bowfin_sfa_tb;
     end
   endfunction
 
+  // Symbols 2k and 2k+1 share a word. An odd last symbol fills its word only once the frame is known to
+  // have ended.
+  function automatic int accepted_at(Frame f, int index);
+    return index < f.accepted.size() ? f.accepted[index] : NEVER;
+  endfunction
+
+  function automatic int word_time(Frame f, int index);
+    int first = accepted_at(f, index);
+    int partner = index ^ 1;
+    int other = partner < f.nsym ? accepted_at(f, partner) : f.allin_time;
+    return first > other ? first : other;
+  endfunction
+
   function automatic void frame_slot(int beam, logic [31:0] value, int turns);
     Frame f = current[beam];
     int s = slot[beam];
@@ -823,9 +874,9 @@ module bowfin_sfa_tb;
           window_payload++;
       end else if (value == pad) begin
         pads_seen[beam]++;
-        if (s < f.accepted.size() && f.accepted[s] <= t - MARGIN)
-          fail($sformatf("beam %0d: frame %0d slot %0d padded, but its symbol arrived at cycle %0d", beam,
-                         f.id, s, f.accepted[s]));
+        if (word_time(f, s) <= t - IN_TIME)
+          fail($sformatf("beam %0d: frame %0d slot %0d padded, but its word was in at cycle %0d", beam,
+                         f.id, s, word_time(f, s)));
         if (strict_fill)
           fail($sformatf("beam %0d: frame %0d slot %0d padded in the workload", beam, f.id, s));
         add_event(beam_counter(beam, C_UNDERRUN), t - PIPE, t, 0);
@@ -837,14 +888,27 @@ module bowfin_sfa_tb;
       if (value != pad)
         fail($sformatf("beam %0d: short frame %0d slot %0d is %08h, expected the dummy %08h", beam, f.id, s,
                        value, pad));
-      if (f.allin_time > t - MARGIN)
-        add_event(beam_counter(beam, C_UNDERRUN), t - PIPE, t, 1);
+      // the end of an odd frame may show by its half-used word, the end of any frame by the next in_sof
+      begin
+        int known_late = f.allin_time;
+        int known_early = f.nsym % 2 == 1 ? accepted_at(f, f.nsym - 1) : known_late;
+        if (known_early > t)
+          add_event(beam_counter(beam, C_UNDERRUN), t - PIPE, t, 0);
+        else if (known_late > t - IN_TIME)
+          add_event(beam_counter(beam, C_UNDERRUN), t - PIPE, t, 1);
+      end
     end
     slot[beam]++;
     if (slot[beam] == CU * f.length) begin
-      if (f.nsym < CU * f.length)
-        add_event(beam_counter(beam, C_SHORT), (f.allin_time < f.start_time ? f.allin_time : f.start_time) - 8,
-                  t + 8, 0);
+      if (f.nsym < CU * f.length) begin
+        if (f.allin_time <= t)
+          add_event(beam_counter(beam, C_SHORT), (f.allin_time < f.start_time ? f.allin_time : f.start_time) - 8,
+                    t + 8, 0);
+        else
+          // the end came too late for any slot, so its missing symbols were underruns and whether it
+          // also counts as short is left open
+          add_event(beam_counter(beam, C_SHORT), f.start_time - 8, NEVER, 1);
+      end
       if (f.nsym > CU * f.length) begin
         int first = f.accepted.size() > CU * f.length ? f.accepted[CU * f.length] : f.start_time;
         add_event(beam_counter(beam, C_LONG), (first < f.start_time ? first : f.start_time) - 8,
@@ -950,21 +1014,48 @@ module bowfin_sfa_tb;
 
   // Mapper, once a cycle
 
+  bit room_reported[BEAMS];
+
+  // desc_ready low while no frame is arriving: the queue must hold DESC_DEPTH - 1 at least, the frame
+  // being sent included
+  function automatic void check_descriptor_room(int beam);
+    int held = expected[beam].size() + (state[beam] != IDLE ? 1 : 0);
+    foreach (expected[beam][k])
+      if (!expected[beam][k].dummy && expected[beam][k].length > 0)
+        return;
+    if (held < DESC_DEPTH - 1 && !room_reported[beam]) begin
+      room_reported[beam] = 1;
+      fail($sformatf("beam %0d: desc_ready low with %0d descriptors held and no frame arriving", beam, held));
+    end
+  endfunction
+
   function automatic void take_transfers();
     for (int b = 0; b < beam_count; b++) begin
+      if (offered_desc[b] != null && !ready_desc_seen[b] && cycle > core_rise + RECOVERY)
+        check_descriptor_room(b);
       if (offered_desc[b] != null && ready_desc_seen[b]) begin
         Frame f = desc_plan[b].pop_front();
         if (f != offered_desc[b])
           fail("bench: descriptor queue out of step");
         f.desc_time = cycle;
         expected[b].push_back(f);
+        if (expected[b].size() > queued_most)
+          queued_most = expected[b].size();
       end
       if (offered_frame[b] != null && ready_in_seen[b]) begin
         Frame f = offered_frame[b];
+        if (offered_index[b] == 0 && f.desc_time == cycle)
+          sof_with_descriptor++;
+        if (f.desc_time == NEVER) begin
+          if (offered_index[b] == 0)
+            sof_before_descriptor++;
+          f.ahead++;
+          if (f.ahead > ahead_most)
+            ahead_most = f.ahead;
+          if (f.ahead > AHEAD_LIMIT)
+            fail($sformatf("beam %0d: %0d symbols of frame %0d accepted before its descriptor", b, f.ahead, f.id));
+        end
         if (offered_index[b] == 0) begin
-          if (f.desc_time == NEVER)
-            fail($sformatf("beam %0d: first symbol of frame %0d accepted before its descriptor (core reset %0d to %0d)",
-                           b, f.id, core_fall, core_rise));
           if (last_symbol_frame[b] != null)
             last_symbol_frame[b].allin_time = cycle;
         end
@@ -1077,10 +1168,13 @@ module bowfin_sfa_tb;
       finish_run();
   end
 
-  // lane_valid and the readies change only on core_clk edges
+  // lane_valid and the readies change only on core_clk edges, or on scan_clk edges in scan mode
+  bit scan_clocked = 0;
+
   always @(in_ready or desc_ready or lane_valid)
-    if (checks_on && $realtime != core_rise_time)
-      fail($sformatf("in_ready, desc_ready or lane_valid changed between core_clk edges at %0t", $realtime));
+    if (checks_on && $realtime != (scan_clocked ? scan_rise_time : core_rise_time))
+      fail($sformatf("in_ready, desc_ready or lane_valid changed between %s edges at %0t",
+                     scan_clocked ? "scan_clk" : "core_clk", $realtime));
 
   always @(posedge hclk)
     if (checks_on && hresetn_seen && $isunknown({hready_seen, hresp_seen}))
@@ -1090,6 +1184,9 @@ module bowfin_sfa_tb;
 
   int ahb_start;
   int ahb_end;
+  int ahb_address_edge;
+  int ahb_done_edge;
+  int apply_on_bus = 0;
   int ahb_waits;
   logic [31:0] ahb_rdata;
 
@@ -1133,6 +1230,9 @@ module bowfin_sfa_tb;
       do
         @(posedge hclk);
       while (!hready_seen && hresetn_seen);
+      ahb_address_edge = edges_before($realtime, 1);
+      if (hresetn_seen && request_write && request_address == A_APPLY && request_data[0])
+        open_apply(apply_on_bus, ahb_address_edge);
       response = R_ABANDONED;
       ahb_waits = 0;
       if (hresetn_seen) begin
@@ -1165,6 +1265,7 @@ module bowfin_sfa_tb;
       htrans = 2'b00;
       ahb_rdata = hrdata_seen;
       ahb_end = cycle;
+      ahb_done_edge = edges_before($realtime, 0);
       if (response == R_ERROR && !error_cycle)
         fail($sformatf("ERROR response to %03h without its first cycle (hreadyout low, hresp high)",
                        request_address));
@@ -1260,6 +1361,12 @@ module bowfin_sfa_tb;
   // APPLY. The record goes in when the request starts, because the core may copy it before the response
   int apply_serial = 0;
 
+  function automatic void open_apply(int serial, int t_start);
+    foreach (applies[k])
+      if (applies[k].serial == serial)
+        applies[k].t_start = t_start;
+  endfunction
+
   function automatic void close_apply(int serial, int t_end, bit optional, bit remove);
     for (int k = 0; k < applies.size(); k++)
       if (applies[k].serial == serial) begin
@@ -1284,21 +1391,21 @@ module bowfin_sfa_tb;
     record.has_alt = 0;
     record.optional = 0;
     record.serial = ++apply_serial;
-    record.t_start = cycle;
+    record.t_start = NEVER;
     record.t_end = NEVER;
     applies.push_back(record);
+    apply_on_bus = record.serial;
     ahb(1'b1, A_APPLY, 32'h1, 3'd2, response);
     if (expect_response >= 0 && response != expect_response)
       fail($sformatf("APPLY: response %0d, expected %0d", response, expect_response));
     if (response == R_OKAY && ahb_waits > wait_limit)
       fail($sformatf("APPLY held %0d hclk cycles, limit %0d", ahb_waits, wait_limit));
     if (response == R_OKAY)
-      close_apply(record.serial, ahb_end, 0, 0);
+      close_apply(record.serial, ahb_done_edge, 0, 0);
     else if (response == R_ABANDONED)
       close_apply(record.serial, ahb_start + 90, 1, 0);
     else
-      close_apply(record.serial, ahb_end, 1, 1);
-    last_apply_serial = record.serial;
+      close_apply(record.serial, ahb_done_edge, 1, 1);
   endtask
 
   task automatic apply_okay(int wait_limit = 16);
@@ -1649,6 +1756,22 @@ module bowfin_sfa_tb;
     wait_superframes(2);
     wait_position(HEADER + 700);
     snapshot_check("after four superframes");
+
+    // a full descriptor queue, long after its pointers first wrapped: the head frame's symbols stall
+    set_traffic(0);
+    for (int b = 0; b < beam_count; b++) begin
+      plan(b, 2, 0, -1, 0, 700);
+      for (int k = 0; k < 20; k++)
+        plan(b, 1 + (k + b) % 3);
+    end
+    drain();
+
+    // dummy descriptors only, so no frame is arriving and the queue must take DESC_DEPTH of them
+    for (int b = 0; b < beam_count; b++)
+      for (int k = 0; k < 24; k++)
+        plan(b, 1 + k % 2, 1);
+    drain();
+    snapshot_check("after a full descriptor queue");
     drain();
     snapshot_check("drained");
   endtask
@@ -1747,6 +1870,9 @@ module bowfin_sfa_tb;
     plan(6, 6);
     // beam 7: a mapper with gaps, so underruns come at random
     gap_pct[7] = 50;
+    // beams 0 and 4: descriptors that lag, so first symbols wait in the input for them
+    desc_gap_pct[0] = 60;
+    desc_gap_pct[4] = 85;
     for (int k = 0; k < 10; k++)
       plan(7, $urandom_range(6, 2));
 
@@ -1759,6 +1885,40 @@ module bowfin_sfa_tb;
     wait_superframes(2);
     wait_position(HEADER + 450);
     snapshot_check("integrity");
+
+    // every beam: odd short frames that end at each word position, then a lone one-CU frame that must
+    // start on its own threshold
+    for (int b = 0; b < beam_count; b++) begin
+      int counts[8] = '{89, 45, 91, 179, 1, 3, 7, 151};
+      foreach (counts[k])
+        plan(b, counts[k] > CU ? 2 : 1, 0, counts[k]);
+      plan(b, 1);
+      plan(b, 1, 1);
+      plan(b, 1, 1);
+    end
+    wait_superframes(2);
+
+    // every beam: late words inside frames, long frames, and a short frame whose end comes too late
+    for (int b = 0; b < beam_count; b++) begin
+      int stalls[6] = '{10, 30, 60, 90, 120, 200};
+      foreach (stalls[k]) begin
+        plan(b, 2, 0, -1, 100 + 13 * k + b, stalls[k]);
+        plan(b, 1, 0, 91 + 7 * k + b);
+      end
+      // a short frame that starts on its threshold and ends before the next in_sof comes
+      plan(b, 3, 0, 200 + 2 * b);
+      plan(b, 1, 0, -1, 0, 700);
+    end
+    wait_superframes(2);
+
+    // every beam: a lone short frame below its threshold, which must wait for the next in_sof
+    for (int b = 0; b < beam_count; b++) begin
+      plan(b, 1, 0, 89);
+      plan(b, 2, 1);
+    end
+    wait_superframes(1);
+    wait_position(HEADER + 450);
+    snapshot_check("integrity, odd frames");
     drain();
     auto_on_time = 0;
     wait_position(HEADER + 450);
@@ -1801,6 +1961,17 @@ module bowfin_sfa_tb;
     fire_anchor(1, 0);
     fire_anchor(1, 3);
     wait_superframes(2);
+
+    // early anchors that cut one-CU frames in their last slots, while the next frame is already
+    // fetched; the reader must skip exactly to the next frame's start
+    set_traffic(1, 1, 1);
+    for (int k = 0; k < 12; k++) begin
+      wait_header_done();
+      wait_position(HEADER + CU * (2 + k % 3) + CU - 9 - k);
+      fire_anchor(1, 0);
+      wait_superframes(1);
+    end
+    set_traffic(1, 1, 3);
 
     // on time again, then quiet
     wait_header_done();
@@ -1880,9 +2051,13 @@ module bowfin_sfa_tb;
       if (response != R_ERROR)
         fail($sformatf("read of %03h: response %0d", 12'h100 + offset, response));
     end
-    for (int b = 0; b < beam_count; b++)
+    for (int b = 0; b < beam_count; b++) begin
       reg_write(12'(12'h104 + 8 * b), 32'h0, R_ERROR);
+      reg_write(12'(12'h104 + 8 * b), 32'(32'hFFFC_0000 << b), R_ERROR);
+    end
     reg_write(A_SF_CUS, 32'h0, R_ERROR);
+    reg_write(A_SF_CUS, 32'hFFFF_E000, R_ERROR);
+    reg_write(A_SF_CUS, 32'h0000_2000, R_ERROR);
     check_config_registers();
 
     // apply, anchor and traffic
@@ -1894,6 +2069,23 @@ module bowfin_sfa_tb;
     fire_anchor();
     wait_superframes(1);
     snapshot_check("first superframe");
+
+    // APPLY and SNAPSHOT without bit 0 end at once and change nothing
+    step("APPLY and SNAPSHOT with bit 0 clear");
+    read_counters(counters_before);
+    write_config(b_config);
+    reg_write(A_APPLY, 32'hFFFF_FFFE);
+    reg_write(A_SNAPSHOT, 32'hFFFF_FFFE);
+    wait_superframes(1);
+    reg_write(A_SNAPSHOT, 32'h0000_0002);
+    read_counters(counters_after);
+    foreach (counters_before[id])
+      if (counters_before[id] != counters_after[id])
+        fail($sformatf("%s changed by a SNAPSHOT write with bit 0 clear: %0d then %0d", counter_name(id),
+                       counters_before[id], counters_after[id]));
+    wait_header_done();
+    if (active != a)
+      fail("bench: an APPLY write with bit 0 clear was modelled as an apply");
 
     // an apply in mid-superframe takes effect at the next start only (here a missed anchor)
     step("apply in mid-superframe");
@@ -2032,6 +2224,36 @@ module bowfin_sfa_tb;
     drain();
     wait_position(HEADER + 300);
     snapshot_check("core reset");
+
+    // scan_mode moves every register to scan_clk while core_clk runs on; switched only in core reset
+    step("core reset released in scan mode");
+    core_reset_assert(0.3);
+    tick(4);
+    scan_mode = 1'b1;
+    scan_clocked = 1;
+    repeat (4)
+      @(posedge scan_clk);
+    #1.0;
+    core_rst_n = 1'b1;
+    core_rise = cycle;
+    begin
+      int released = scan_edges;
+      while (scan_edges < released + 20 && (in_ready != '1 || desc_ready != '1)) begin
+        @(in_ready or desc_ready or scan_edges);
+        if ((in_ready != '0 || desc_ready != '0) && scan_edges < released + 3)
+          fail($sformatf("in scan mode a ready rose %0d scan_clk edges after core_rst_n", scan_edges - released));
+      end
+      if (in_ready != '1 || desc_ready != '1)
+        fail($sformatf("in scan mode the readies are %02h and %02h 20 scan_clk edges after core_rst_n", in_ready,
+                       desc_ready));
+    end
+    core_rst_n = 1'b0;
+    repeat (4)
+      @(posedge scan_clk);
+    #1.0;
+    scan_mode = 1'b0;
+    tick(4);
+    scan_clocked = 0;
   endtask
 
   task automatic run_hreset();
@@ -2056,7 +2278,7 @@ module bowfin_sfa_tb;
     if (active != c)
       fail("hresetn changed the core configuration");
 
-    // hresetn in each cycle of a held APPLY; the core finishes the copy
+    // hresetn in each cycle of a held APPLY; whether that copy happens is free, the next APPLY must land
     for (int k = 0; k < 8; k++) begin
       config_t d = make_config(16 + k % 3, 3, k, 8'h21 + 29 * k, 3 + 2 * k);
       wait_position(HEADER + CU * 2);
@@ -2068,8 +2290,6 @@ module bowfin_sfa_tb;
           ahb_reset();
         end
       join
-      if (k >= 2 && response == R_ABANDONED)
-        close_apply(last_apply_serial, ahb_start + 90, 0, 0);
       write_config(d);
       apply_okay(32);
       use_traffic_config(d);
@@ -2282,6 +2502,9 @@ module bowfin_sfa_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%s: %0d cycles, %0d superframes", test_name, cycle, sf_count);
+    $display("first symbols: %0d before their descriptor (at most %0d symbols ahead), %0d on the same edge",
+             sof_before_descriptor, ahead_most, sof_with_descriptor);
+    $display("at most %0d descriptors of one beam waited to start", queued_most);
     for (int b = 0; b < beam_count; b++)
       $display("beam %0d: %0d frames sent, %0d cut, %0d padded slots, %0d open decisions", b, frames_played[b],
                frames_cut[b], pads_seen[b], open_decisions[b]);
