@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 CONFIG := signoff/bowfin_sfa.toml
 
-.PHONY: all model cases bench ci early signoff clean
+.PHONY: all model cases bench function ci early signoff clean
 
 all: place
 
@@ -18,14 +18,17 @@ model:
 cases:
 	$(PYTHON) model/bowfin_model.py --write-cases
 
-# function checks on the RTL
+# function checks on the RTL: the bench alone, or with coverage and mutants as CI runs them
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
+
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
 
 include flow/flow.mk
 
 # what CI runs on every landing
-ci: model bench place check-floorplan early
+ci: model function place check-floorplan early
 
 early: $(PLACED_ODB)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) -j $(JOBS) --out build/signoff/early

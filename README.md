@@ -49,9 +49,10 @@ and may be a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench`, the flow through detailed placement, the floorplan check and `signoff run --early` on the placed database |
+| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, the floorplan check and `signoff run --early` on the placed database |
 | `make model` | the reference model's self-checks |
 | `make bench` | the bench on the RTL through the sign-off command |
+| `make function` | the bench, coverage and mutants through the sign-off command |
 | `make place` | synthesis to detailed placement, one database a stage under `build/flow/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | the sign-off command's early run on the placed database |
