@@ -186,6 +186,7 @@ module bowfin_sfa_tb;
   realtime core_low;
   int cycle = 0;
   realtime core_rise_time = 0;
+  realtime core_fall_time = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -197,6 +198,7 @@ module bowfin_sfa_tb;
       core_rise_time = $realtime;
       core_clk = 1'b1;
       #(core_high);
+      core_fall_time = $realtime;
       core_clk = 1'b0;
     end
   end
@@ -1176,6 +1178,69 @@ module bowfin_sfa_tb;
       fail($sformatf("in_ready, desc_ready or lane_valid changed between %s edges at %0t",
                      scan_clocked ? "scan_clk" : "core_clk", $realtime));
 
+  // Lane outputs against their forwarded clocks. The constraints time each lane on the same edge as its
+  // fwd_clk, so a lane output may change only in the time step of that bit's rising edge. Within one time
+  // step the clock may be seen after the data, so a change off the edge is judged at the next core_clk fall.
+  realtime fwd_rise_time[BEAMS];
+  realtime lane_change_time[BEAMS];
+  bit lane_change_open[BEAMS];
+  logic [7:0] fwd_clk_last = '0;
+  logic [33:0] lane_last[BEAMS];
+
+  always @(fwd_clk) begin
+    for (int b = 0; b < beam_count; b++) begin
+      if (fwd_clk[b] === fwd_clk_last[b])
+        continue;
+      if (fwd_clk[b] === 1'b1) begin
+        fwd_rise_time[b] = $realtime;
+        if (lane_change_open[b] && lane_change_time[b] == $realtime)
+          lane_change_open[b] = 0;
+      end
+      // in scan mode the forwarded clocks are not specified
+      if (checks_on && !scan_mode && !scan_clocked
+          && (fwd_clk[b] !== core_clk || $realtime != (core_clk ? core_rise_time : core_fall_time)))
+        fail($sformatf("fwd_clk[%0d] went to %b at %0t, core_clk is %b since %0t", b, fwd_clk[b], $realtime,
+                       core_clk, core_clk ? core_rise_time : core_fall_time));
+    end
+    fwd_clk_last = fwd_clk;
+  end
+
+  always @(lane_data or lane_valid or lane_sfm) begin
+    logic [33:0] value;
+    for (int b = 0; b < beam_count; b++) begin
+      value = {lane_sfm[b], lane_valid[b], lane_data[32 * b +: 32]};
+      if (value === lane_last[b])
+        continue;
+      lane_last[b] = value;
+      if (checks_on && $realtime != fwd_rise_time[b]) begin
+        if (lane_change_open[b])
+          fail($sformatf("lane %0d output changed at %0t, off the fwd_clk[%0d] rising edge", b,
+                         lane_change_time[b], b));
+        lane_change_open[b] = 1;
+        lane_change_time[b] = $realtime;
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
+    for (int b = 0; b < beam_count; b++)
+      if (lane_change_open[b] && lane_change_time[b] < $realtime) begin
+        lane_change_open[b] = 0;
+        fail($sformatf("lane %0d output changed at %0t, but fwd_clk[%0d] last rose at %0t", b, lane_change_time[b],
+                       b, fwd_rise_time[b]));
+      end
+    // mid-phase levels, so that a forwarded clock that stops is seen too
+    #(core_low / 2);
+    if (checks_on && !scan_mode && !scan_clocked && fwd_clk !== 8'h00)
+      fail($sformatf("fwd_clk %02h in the low phase of core_clk", fwd_clk));
+  end
+
+  always @(posedge core_clk) begin
+    #(core_high / 2);
+    if (checks_on && !scan_mode && !scan_clocked && fwd_clk !== 8'hFF)
+      fail($sformatf("fwd_clk %02h in the high phase of core_clk", fwd_clk));
+  end
+
   always @(posedge hclk)
     if (checks_on && hresetn_seen && $isunknown({hready_seen, hresp_seen}))
       fail("hreadyout or hresp unknown after reset");
@@ -1920,9 +1985,52 @@ module bowfin_sfa_tb;
     wait_position(HEADER + 450);
     snapshot_check("integrity, odd frames");
     drain();
+    check_short_runs();
     auto_on_time = 0;
     wait_position(HEADER + 450);
     snapshot_check("integrity drained");
+  endtask
+
+  // Every beam: a train of short frames at full rate, each ended at once by the next in_sof, so the end
+  // of every frame is known long before its missing slots. Each must count once in SHORT and none of its
+  // pads in UNDERRUN. The counts vary in parity and length, so the frame ends fall at many word positions
+  // of the queue.
+  task automatic check_short_runs();
+    int counts[14] = '{2, 37, 88, 51, 64, 89, 1, 70, 133, 120, 179, 6, 150, 45};
+    int planned = 14;
+    int first_event;
+    logic [31:0] counters_before[COUNTERS];
+    logic [31:0] counters_after[COUNTERS];
+    step("short frames known early");
+    snapshot_check("before the short frames");
+    read_counters(counters_before);
+    first_event = events.size();
+    for (int b = 0; b < beam_count; b++)
+      for (int k = 0; k < planned; k++) begin
+        int count = counts[(k + 3 * b) % planned];
+        plan(b, count > CU ? 2 : 1, 0, count);
+      end
+    drain();
+    wait_position(HEADER + 450);
+    snapshot_check("after the short frames");
+    read_counters(counters_after);
+
+    // the train only tests the early end if the bench saw no late one
+    for (int k = first_event; k < events.size(); k++)
+      if (events[k].optional && events[k].id < C_EARLY
+          && (events[k].id % 4 == C_UNDERRUN || events[k].id % 4 == C_SHORT))
+        fail($sformatf("bench: %s event in the short frame train came with a late frame end",
+                       counter_name(events[k].id)));
+    for (int b = 0; b < beam_count; b++) begin
+      int short_id = beam_counter(b, C_SHORT);
+      int underrun_id = beam_counter(b, C_UNDERRUN);
+      if (counters_after[short_id] - counters_before[short_id] != 32'(planned))
+        fail($sformatf("beam %0d: SHORT rose by %0d over %0d short frames ended early", b,
+                       counters_after[short_id] - counters_before[short_id], planned));
+      if (counters_after[underrun_id] != counters_before[underrun_id])
+        fail($sformatf("beam %0d: UNDERRUN rose by %0d over short frames ended early", b,
+                       counters_after[underrun_id] - counters_before[underrun_id]));
+    end
   endtask
 
   task automatic run_anchors();
