@@ -26,6 +26,7 @@ function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
 
 include flow/flow.mk
+include signoff/own.mk
 
 # what CI runs on every landing
 ci: model function place check-floorplan early

@@ -164,6 +164,8 @@ module beam_input #(
   logic        input_closed;
   logic        receive_closed;
 
+  logic        discarding;
+
   descriptor_queue #(.DEPTH(DESC_DEPTH)) u_queue (
     .clk                 (clk),
     .rst                 (rst),
@@ -208,7 +210,6 @@ module beam_input #(
   );
 
   // frame tracking state
-  logic        discarding;
   logic [10:0] receive_length;
   logic [10:0] received_cus;
   logic [6:0]  received_symbols;
