@@ -31,6 +31,10 @@ include signoff/own.mk
 # what CI runs on every landing
 ci: model function place check-floorplan early
 
+# everything from a clean checkout to GDS, then the sign-off command and the own scripts
+signoff: flow-signoff
+	$(MAKE) --no-print-directory own-checks
+
 early: $(PLACED_ODB)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) -j $(JOBS) --out build/signoff/early
 

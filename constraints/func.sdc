@@ -20,6 +20,13 @@ create_clock -name hclk -period 4000 [get_ports hclk]
 set_clock_uncertainty -setup 28 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
+# scan_clk
+# The tester's clock, as a virtual clock. The clock muxes pass core_clk and hclk in this mode, so it
+# reaches no register and serves only as the reference of the scan ports.
+create_clock -name scan_clk -period 10000
+set_clock_uncertainty -setup 28 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
 # In functional mode the clock muxes pass core_clk and hclk, and the scan flops and the clock gates
 # take their functional inputs.
 set_case_analysis 0 [get_ports scan_mode]
@@ -44,7 +51,7 @@ set_timing_derate -late -cell_check 1.10 $sram_cells
 
 # Clocks are ideal until the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_propagated_clock [all_clocks]
+  set_propagated_clock [get_clocks {core_clk fwd_clk* hclk}]
 }
 
 # Port budgets count from the mean clock arrival at the registers
@@ -85,10 +92,27 @@ for {set lane 0} {$lane < 8} {incr lane} {
 
 set all_lane_ports [get_ports {lane_data[*] lane_valid[*] lane_sfm[*]}]
 # A lane's data and its clock leave on the same core_clk edge and the receiver centers the clock
-# itself, so setup is checked against that edge and not the next one.
+# itself, so setup is checked against that edge and not the next one. The bench checks in every run
+# that each lane output changes only at a rising edge of its own fwd_clk.
 set_multicycle_path 0 -setup -to $all_lane_ports
 # Hold moves back with setup, so both sides of the window are checked on the launching edge.
 set_multicycle_path -1 -hold -to $all_lane_ports
+
+# Scan ports, held to the tester's budget as in shift mode
+set_input_delay -clock scan_clk -max 4000 [get_ports {scan_in[*]}]
+set_input_delay -clock scan_clk -min 0 [get_ports {scan_in[*]}]
+set_output_delay -clock scan_clk -max 4000 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -min 0 [get_ports {scan_out[*]}]
+# scan_in meets a register clocked by core_clk or hclk only at its scan input, which scan_en holds
+# off in this mode, and scan_out is read by no one. The paths are bounded by the tester's period
+# with the latencies left out, like the crossings below.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks {core_clk hclk}]
+# Hold between the tester's clock and an unrelated functional clock has no meaning, see above.
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {core_clk hclk}]
+# scan_out, as above.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks {core_clk hclk}] -to [get_clocks scan_clk]
+# Hold, as above.
+set_false_path -hold -from [get_clocks {core_clk hclk}] -to [get_clocks scan_clk]
 
 # Crossings between hclk and core_clk
 # The two clocks are asynchronous. Every path between them ends in a two-stage synchronizer or in

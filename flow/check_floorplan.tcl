@@ -1,6 +1,6 @@
 # Floorplan and scan targets, held against a placed database and the flow settings
 
-source $::env(FLOW_SETTINGS)
+source [file join [file dirname [info script]] scripts load.tcl]
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -251,25 +251,59 @@ if {[dict size $synchronizer] != 2} {
   miss "the reset synchronizer has [dict size $synchronizer] flops, not 2"
 }
 
-# Chains, once stitched: each scan_out reaches its scan_in through SI
+# Chains, once stitched: each scan_out reaches its scan_in through SI, every scan flop is on one
+# chain, no chain leaves its clock tree (15 on core_clk, one on hclk), the core_clk chains differ by
+# at most one flop, and no chain ends on a synchronizer's first stage.
 if {$stitched > 0} {
+  set on_chain 0
+  set ahb_chains 0
+  set core_lengths {}
   for {set chain 0} {$chain < 16} {incr chain} {
     set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set length 0
+    set sources {}
+    set last ""
     while {1} {
       set origin [source_through_buffers $net]
       if {$origin eq "scan_in\[$chain\]"} {
         break
       }
       set flop [$block findInst $origin]
-      if {$flop eq "NULL" || ![string match SDFH* [[$flop getMaster] getName]]} {
+      if {$flop eq "NULL" || ![string match SDFH* [[$flop getMaster] getName]] || $length > $scan} {
         miss "chain $chain breaks at '$origin'"
         break
       }
+      if {$last eq ""} {
+        set last $origin
+      }
+      dict set sources [clock_source [[$flop findITerm CLK] getNet]] 1
       incr length
       set net [[$flop findITerm SI] getNet]
     }
-    puts "chain $chain: $length flops"
+    incr on_chain $length
+    set tree [lsort [dict keys $sources]]
+    if {[llength $tree] != 1} {
+      miss "chain $chain spans the clock trees of $tree"
+    }
+    if {[string match u_core_clock_mux/* $tree]} {
+      lappend core_lengths $length
+    } elseif {[string match u_ahb_clock_mux/* $tree]} {
+      incr ahb_chains
+    }
+    if {[regexp {_sync/stage1} $last]} {
+      miss "chain $chain ends on the synchronizer stage $last"
+    }
+    puts "chain $chain: $length flops on $tree, ending at $last"
+  }
+  if {$on_chain != $scan} {
+    miss "$on_chain flops on the chains, $scan scan flops"
+  }
+  set core_chains [llength $core_lengths]
+  if {$core_chains != 15 || $ahb_chains != 1} {
+    miss "$core_chains chains on the core_clk tree and $ahb_chains on the hclk tree, not 15 and 1"
+  }
+  if {$core_chains > 0 && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
+    miss "core_clk chains of [tcl::mathfunc::min {*}$core_lengths] to [tcl::mathfunc::max {*}$core_lengths] flops"
   }
 } else {
   puts "chains not stitched yet"

@@ -22,15 +22,27 @@ SCAN_ODB := $(FLOW_BUILD)/2_3_scan.odb
 PINS_ODB := $(FLOW_BUILD)/2_4_pins.odb
 PDN_ODB := $(FLOW_BUILD)/2_5_pdn.odb
 GLOBAL_PLACED_ODB := $(FLOW_BUILD)/3_1_global_place.odb
-PLACED_ODB := $(FLOW_BUILD)/3_3_place.odb
+DETAIL_PLACED_ODB := $(FLOW_BUILD)/3_3_place.odb
+PLACED_ODB := $(FLOW_BUILD)/3_4_scan_chains.odb
 PLACED_PICTURE := $(FLOW_BUILD)/reports/place.png
+CTS_ODB := $(FLOW_BUILD)/4_1_cts.odb
+FORWARD_ODB := $(FLOW_BUILD)/4_2_forward.odb
+CTS_REPAIRED_ODB := $(FLOW_BUILD)/4_3_clock_repair.odb
+GLOBAL_ROUTED_ODB := $(FLOW_BUILD)/5_1_global_route.odb
+ROUTED_ODB := $(FLOW_BUILD)/5_2_route.odb
+FINAL_DIR := $(FLOW_BUILD)/final
+FINAL_ODB := $(FINAL_DIR)/bowfin_sfa.odb
+FINAL_GDS := $(FINAL_DIR)/bowfin_sfa.gds
+ROUTED_PICTURE := $(FLOW_BUILD)/reports/route.png
+CLOCK_REPORTS := $(FLOW_BUILD)/reports/clock_slow.txt $(FLOW_BUILD)/reports/clock_fast.txt
 
 # One OpenROAD session for each stage, logged, stopping at the first error
 OPENROAD_STAGE = set -o pipefail; mkdir -p $(FLOW_LOGS); \
 	NUM_CORES=$(NUM_CORES) FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_BUILD=$(FLOW_BUILD) DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
 	openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: synth settings floorplan macros scan pins pdn global-place place check-floorplan flow-clean
+.PHONY: synth settings floorplan macros scan pins pdn global-place place scan-chains cts forward \
+	cts-repair global-route route final gds clock-reports flow-signoff check-floorplan flow-clean
 
 synth: $(SYNTH_NETLIST)
 settings: $(FLOW_SETTINGS)
@@ -41,6 +53,15 @@ pins: $(PINS_ODB)
 pdn: $(PDN_ODB)
 global-place: $(GLOBAL_PLACED_ODB)
 place: $(PLACED_ODB) $(PLACED_PICTURE)
+scan-chains: $(PLACED_ODB)
+cts: $(CTS_ODB)
+forward: $(FORWARD_ODB)
+cts-repair: $(CTS_REPAIRED_ODB)
+global-route: $(GLOBAL_ROUTED_ODB)
+route: $(ROUTED_ODB)
+final: $(FINAL_ODB)
+gds: $(FINAL_GDS) $(ROUTED_PICTURE)
+clock-reports: $(CLOCK_REPORTS)
 
 $(SYNTH_NETLIST): $(RTL_FILES) design.json constraints/func.sdc flow/config.mk $(FLOW_SCRIPTS)/synth_keep.tcl
 	$(ORFS_MAKE) clean_synth
@@ -76,8 +97,62 @@ $(PDN_ODB): $(PINS_ODB) $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/pdn.tcl
 $(GLOBAL_PLACED_ODB): $(PDN_ODB) constraints/func.sdc $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/global_place.tcl
 	$(OPENROAD_STAGE) $(FLOW_SCRIPTS)/global_place.tcl 2>&1 | tee $(FLOW_LOGS)/3_1_global_place.log
 
-$(PLACED_ODB): $(GLOBAL_PLACED_ODB) constraints/func.sdc $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/place.tcl
+$(DETAIL_PLACED_ODB): $(GLOBAL_PLACED_ODB) constraints/func.sdc $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/place.tcl
 	$(OPENROAD_STAGE) $(FLOW_SCRIPTS)/place.tcl 2>&1 | tee $(FLOW_LOGS)/3_3_place.log
+
+$(PLACED_ODB): $(DETAIL_PLACED_ODB) constraints/func.sdc $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/scan_chains.tcl
+	$(OPENROAD_STAGE) $(FLOW_SCRIPTS)/scan_chains.tcl 2>&1 | tee $(FLOW_LOGS)/3_4_scan_chains.log
+
+$(CTS_ODB): $(PLACED_ODB) constraints/func.sdc $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/clock_tree.tcl
+	$(OPENROAD_STAGE) $(FLOW_SCRIPTS)/clock_tree.tcl 2>&1 | tee $(FLOW_LOGS)/4_1_cts.log
+
+$(FORWARD_ODB): $(CTS_ODB) constraints/func.sdc $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/forward_clocks.tcl
+	$(OPENROAD_STAGE) $(FLOW_SCRIPTS)/forward_clocks.tcl 2>&1 | tee $(FLOW_LOGS)/4_2_forward.log
+
+$(CTS_REPAIRED_ODB): $(FORWARD_ODB) constraints/func.sdc $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/clock_repair.tcl
+	$(OPENROAD_STAGE) $(FLOW_SCRIPTS)/clock_repair.tcl 2>&1 | tee $(FLOW_LOGS)/4_3_clock_repair.log
+
+$(GLOBAL_ROUTED_ODB): $(CTS_REPAIRED_ODB) constraints/func.sdc $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/global_route.tcl
+	$(OPENROAD_STAGE) $(FLOW_SCRIPTS)/global_route.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_global_route.log
+
+$(ROUTED_ODB): $(GLOBAL_ROUTED_ODB) $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/detail_route.tcl
+	$(OPENROAD_STAGE) $(FLOW_SCRIPTS)/detail_route.tcl 2>&1 | tee $(FLOW_LOGS)/5_2_route.log
+
+$(FINAL_ODB): $(ROUTED_ODB) $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/final.tcl
+	$(OPENROAD_STAGE) $(FLOW_SCRIPTS)/final.tcl 2>&1 | tee $(FLOW_LOGS)/6_1_final.log
+
+# GDS from the final DEF and the kit's cell layouts. The technology file is written beside the DEF,
+# because KLayout finds the LEFs relative to the DEF's folder. The SRAMs have no layout in the kit
+# and stay empty cells.
+$(FINAL_GDS): $(FINAL_ODB)
+	set -o pipefail; \
+	eval "$$($(ORFS_MAKE) print-GDS_FILES print-KLAYOUT_TECH_FILE print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \
+		| sed -n -E 's/^([A-Z_]+): *(.*)$$/\1="\2"/p')"; \
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template "$$KLAYOUT_TECH_FILE" \
+		--output $(FINAL_DIR)/klayout.lyt --lef-files $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
+		--reference-dir $(CURDIR)/$(FINAL_DIR); \
+	GDS_ALLOW_EMPTY='fakeregfile_128x64' QT_QPA_PLATFORM=offscreen klayout -zz \
+		-rd design_name=bowfin_sfa -rd in_def=$(FINAL_DIR)/bowfin_sfa.def -rd in_files="$$GDS_FILES" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOGS)/6_2_gds.log
+	test -s $@
+
+$(ROUTED_PICTURE): $(FINAL_GDS) $(FLOW_SCRIPTS)/layout_picture.py
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen klayout -z -rd gds=$(FINAL_GDS) -rd png=$@ \
+		-rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		-r $(FLOW_SCRIPTS)/layout_picture.py > $(FLOW_LOGS)/6_4_picture.log 2>&1
+	test -s $@
+
+# Clock arrivals, port register spread and lane windows from the extracted parasitics, one corner
+# a session
+$(FLOW_BUILD)/reports/clock_%.txt: $(FINAL_ODB) constraints/func.sdc $(FLOW_SCRIPTS)/clock_report.tcl
+	export REPORT_CORNER=$* REPORT_ODB=$(FINAL_ODB) REPORT_SPEF=$(FINAL_DIR)/bowfin_sfa.spef REPORT_FILE=$@; \
+		$(OPENROAD_STAGE) $(FLOW_SCRIPTS)/clock_report.tcl 2>&1 | tee $(FLOW_LOGS)/6_3_clock_$*.log
+
+# Everything to GDS from a clean checkout, then the whole sign-off run
+flow-signoff: $(FINAL_GDS) $(CLOCK_REPORTS)
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/full
 
 $(PLACED_PICTURE): $(PLACED_ODB) $(FLOW_SCRIPTS)/picture_boxes.tcl $(FLOW_SCRIPTS)/picture.py
 	rm -f $@
@@ -94,3 +169,4 @@ check-floorplan: $(CHECK_ODB) $(FLOW_SETTINGS)
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+

@@ -62,8 +62,10 @@ proc read_constraints {file} {
 # the input's max delay.
 proc held_elsewhere {name} {
   foreach clock [all_clocks] {
-    if {[get_full_name [get_property $clock sources]] eq $name} {
-      return 1
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] eq $name} {
+        return 1
+      }
     }
   }
   set pin [get_pins -quiet $name]
@@ -186,4 +188,56 @@ proc microns {dbu} {
 
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Both corners for the stages from the clock tree on. Repair then sees slow setup and fast hold in
+# one session.
+proc read_corners {} {
+  global settings
+  define_corners slow fast
+  foreach file $settings(SLOW_LIB_FILES) {
+    read_liberty -corner slow $file
+  }
+  foreach file $settings(FAST_LIB_FILES) {
+    read_liberty -corner fast $file
+  }
+}
+
+# Clock source of a register's clock pin, through clock gates, buffers and inverters: the clock mux
+# of its tree, or a port
+proc clock_source {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [$inst getName]
+    }
+  }
+  return ""
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
 }

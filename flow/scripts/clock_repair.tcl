@@ -1,0 +1,38 @@
+# Timing repair on the built trees, at the slow and fast corners
+
+source [file join [file dirname [info script]] load.tcl]
+read_corners
+read_db $build/4_2_forward.odb
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_wire_parasitics
+set_wire_rc -clock -layer M5
+set_flow_dont_use
+
+# The lane pins are matched to their forwarded clocks by hand at one corner. With both corners
+# loaded their windows read wrong, so repair leaves them alone in this session only.
+set lane_ports [get_ports {lane_data[*] lane_valid[*] lane_sfm[*]}]
+set_false_path -to $lane_ports
+
+# Shift paths need hold repair too. scan_en is constant in both modes, which would hide them, so it
+# is left free here.
+set test_enable [get_ports scan_en]
+unset_case_analysis $test_enable
+
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 6 -max_buffer_percent 35 -verbose
+set_case_analysis 0 $test_enable
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build/4_3_clock_repair.odb

@@ -1,0 +1,21 @@
+# Fill, the final database, netlist and parasitics
+
+source [file join [file dirname [info script]] load.tcl]
+read_slow_corner
+read_db $build/5_2_route.odb
+
+# Plain fillers only. Decap cells placed after routing can break spacing to the wires.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+check_placement -verbose
+global_connect
+
+set final $build/final
+file mkdir $final
+write_db $final/bowfin_sfa.odb
+write_def $final/bowfin_sfa.def
+write_verilog $final/bowfin_sfa.v
+
+# Extraction drops the router's patches from the database, so it comes after the writes.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $settings(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $final/bowfin_sfa.spef

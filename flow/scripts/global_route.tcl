@@ -1,0 +1,34 @@
+# Global routing
+
+source [file join [file dirname [info script]] load.tcl]
+read_corners
+read_db $build/4_3_clock_repair.odb
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_wire_parasitics
+set_flow_dont_use
+
+# Signals on M2 to M7 with the pins on M1, and the clock trees on M5 to M7 where their pins allow
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+set reports $build/reports
+file mkdir $reports
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt \
+  -allow_congestion -verbose
+
+# ASAP7's technology LEF has no antenna rules, so the check finds nothing and repair is only
+# called when it does.
+if {[check_antennas] > 0} {
+  repair_antennas -jumper_only
+  check_antennas
+}
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -format end > $reports/grt_worst_endpoints.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/grt_worst_hold.rpt
+
+write_db $build/5_1_global_route.odb

@@ -1,0 +1,282 @@
+# Port buffers, lane registers at their pins, and scan chain stitching
+
+source [file join [file dirname [info script]] load.tcl]
+read_slow_corner
+read_db $build/3_3_place.odb
+read_constraints constraints/func.sdc
+set_wire_parasitics
+set_flow_dont_use
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set port_buffer [$db findMaster BUFx2_ASAP7_75t_L]
+
+proc place_near {inst x y} {
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+proc pin_centre {bterm} {
+  set box [$bterm getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Core point a few microns inside the die from a pin, where its buffer goes
+proc inside_point {bterm} {
+  global block
+  set core [$block getCoreArea]
+  lassign [pin_centre $bterm] x y
+  set x [expr {min(max($x, [microns [$core xMin]] + 1.0), [microns [$core xMax]] - 1.5)}]
+  set y [expr {min(max($y, [microns [$core yMin]] + 0.5), [microns [$core yMax]] - 0.5)}]
+  return [list $x $y]
+}
+
+# A buffer at every switching port, so that each pin sees one known driver or load. Ports already
+# served by a single buffer keep it. core_clk and hclk are the roots of their trees and scan_mode is
+# static, so they stay as they are. scan_clk is no clock in functional mode, where it would otherwise
+# meet the clock mux unbuffered.
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name in {core_clk hclk scan_mode}} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$buffered"]
+  set new_net [odb::dbNet_create $block "port_net_$buffered"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+  } else {
+    # The port keeps its own net, so that the netlist has no second net of the port's name, and its
+    # driver moves to the new one.
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    [$buffer findITerm A] connect $new_net
+    [$buffer findITerm Y] connect $net
+  }
+  place_near $buffer {*}[inside_point $bterm]
+  incr buffered
+}
+puts "port buffers added: $buffered"
+
+# Lane registers beside their pins. Each lane output register and the inverter after its QN go on
+# the row of its port buffer, so that the 34 data paths of a lane, and its forwarded clock, are
+# equally short and the lane's data arrive together.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set core_right [microns [[$block getCoreArea] xMax]]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(lane_data|lane_valid|lane_sfm|fwd_clk)\[} [$bterm getName]]} {
+    continue
+  }
+  set y [lindex [inside_point $bterm] 1]
+  set x [expr {$core_right - 2.0}]
+  set inst [driver_of [$bterm getNet]]
+  while {$inst ne "" && [regexp {^(BUF|INV|SDFH)} [[$inst getMaster] getName]] && $x > $core_right - 12.0} {
+    place_near $inst $x $y
+    incr moved
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      break
+    }
+    set x [expr {$x - 2.5}]
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set inst [driver_of [$input getNet]]
+  }
+}
+puts "lane cells moved to their pins: $moved"
+
+# Chains by clock tree. No chain leaves its tree, so none needs a lock-up latch.
+set core_flops {}
+set ahb_flops {}
+foreach flop [scan_flops] {
+  set source [clock_source [[$flop findITerm CLK] getNet]]
+  switch -glob -- $source {
+    u_core_clock_mux/* { lappend core_flops $flop }
+    u_ahb_clock_mux/* { lappend ahb_flops $flop }
+    default { error "[$flop getName] is clocked from '$source', not a clock mux" }
+  }
+}
+puts "scan flops: [llength $core_flops] on the core_clk tree, [llength $ahb_flops] on the hclk tree"
+
+# Order by location, in bands 2.16 um tall taken west to east and east to west in turn, so that
+# consecutive flops stand close together and each chain covers a few bands
+proc serpentine {flops} {
+  set keyed {}
+  foreach flop $flops {
+    set box [$flop getBBox]
+    set band [expr {int([microns [$box yMin]] / 2.16)}]
+    set x [microns [$box xMin]]
+    if {$band % 2 == 1} {
+      set x [expr {-$x}]
+    }
+    lappend keyed [list [expr {-$band}] $x $flop]
+  }
+  set ordered {}
+  foreach entry [lsort -index 0 -integer [lsort -index 1 -real $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+# Equal lengths on the core tree, north to south
+set core_chains 15
+set ordered [serpentine $core_flops]
+set chains {}
+set total [llength $ordered]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * $total / $core_chains}]
+  set last [expr {($chain + 1) * $total / $core_chains - 1}]
+  lappend chains [lrange $ordered $first $last]
+}
+lappend chains [serpentine $ahb_flops]
+
+# A chain may not end on a synchronizer's first stage, whose output can be metastable in functional
+# mode. Such a flop moves back past the nearest flop that is not one.
+set first_stages {}
+foreach inst [wrapper_instances sync_2ff] {
+  if {[string match */stage1* [$inst getName]]} {
+    dict set first_stages [$inst getName] 1
+  }
+}
+puts "synchronizer first stages: [dict size $first_stages]"
+set fixed {}
+foreach flops $chains {
+  for {set back [expr {[llength $flops] - 1}]} {$back >= 0} {incr back -1} {
+    if {![dict exists $first_stages [[lindex $flops $back] getName]]} {
+      break
+    }
+  }
+  if {$back < 0} {
+    error "a chain holds only synchronizer first stages"
+  }
+  set last [lindex $flops $back]
+  set flops [linsert [lreplace $flops $back $back] end $last]
+  lappend fixed $flops
+}
+set chains $fixed
+
+# Output net of a flop, created where QN is unused
+proc output_net {flop} {
+  global block
+  set iterm [$flop findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$flop getName]_scan_qn"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Stitching. SDFH has only QN, so every flop inverts: a bit shifted in at scan_in reaches flop k of a
+# chain (counted from 0) inverted k times, and scan_out carries the last flop's QN.
+set report [open $build/reports/scan_chains.txt w]
+set index 0
+foreach flops $chains {
+  set in_port [$block findBTerm "scan_in\[$index\]"]
+  set out_port [$block findBTerm "scan_out\[$index\]"]
+  set in_net [$in_port getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $in_port connect $in_net
+  }
+  set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$index"]
+  set previous [odb::dbNet_create $block "scan_in_$index"]
+  [$buffer findITerm A] connect $in_net
+  [$buffer findITerm Y] connect $previous
+  place_near $buffer {*}[inside_point $in_port]
+  set position 0
+  foreach flop $flops {
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    puts $report "$index $position [$flop getName]"
+    set previous [output_net $flop]
+    incr position
+  }
+
+  # scan_out gets a buffer of its own at the pin. What drove the port before (a tie cell behind a
+  # buffer) is removed once nothing else uses it.
+  set out_net [$out_port getNet]
+  set old_driver ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set old_driver $iterm
+    }
+  }
+  if {$old_driver ne ""} {
+    $old_driver disconnect
+  }
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+  place_near $buffer {*}[inside_point $out_port]
+  while {$old_driver ne ""} {
+    set inst [$old_driver getInst]
+    set old_driver ""
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL"} {
+        $iterm disconnect
+        if {[llength [$net getITerms]] == 1} {
+          set old_driver [lindex [$net getITerms] 0]
+          $old_driver disconnect
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  puts [format "chain %2d: %4d flops, %s" $index [llength $flops] \
+    [expr {$index < $core_chains ? "core_clk" : "hclk"}]]
+  incr index
+}
+close $report
+
+# One tie cell for each load, beside it. Synthesis leaves one tie cell for many constant inputs
+# and ports, and its net then spans the die.
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+
+# Slew and capacitance on the new chain wires, with scan_en free as in placement
+estimate_parasitics -placement
+set test_inputs [get_ports {scan_mode scan_en}]
+unset_case_analysis $test_inputs
+repair_design
+set_case_analysis 0 $test_inputs
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+write_db $build/3_4_scan_chains.odb
