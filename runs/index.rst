@@ -38,5 +38,15 @@ standard cells without tap and end cells.
      - 0 tiles
      - n/a
      - 49,155 / 10,570
+   * - ``route-03``
+     - GDS, sign-off run (no decks, bench or gatesim in it)
+     - +0.1
+     - -10.4
+     - -0.24 (lanes)
+     - -6.9 (lanes, SS); -56 (shift)
+     - 0
+     - 0
+     - 64,097 / 64.7% utilization
 
-Records: ``trial-01-02.rst``.
+Records: ``trial-01-02.rst``, ``route-03.rst``. From route-03 on, slack figures are the sign-off
+command's, on parasitics extracted from the routed layout.
