@@ -22,7 +22,7 @@ shows the fix. Bench runs are named by their ``+test`` argument.
      - serious
      - every clock gate's enable includes its domain's reset
      - bench ``smoke``, ``core_reset``, ``hreset`` (counters read 0 after each reset); gate-level runs
-       from random starts (sign-off gatesim, first routed run); four-state run (first routed run)
+       from random starts (sign-off gatesim, not run yet); own four-state run (passes)
    * - R2
      - A NONSEQ write sampled on the first hclk edge after ``hresetn`` rises is dropped but answered OKAY
      - serious
@@ -74,22 +74,23 @@ shows the fix. Bench runs are named by their ``+test`` argument.
      - A balanced tree plus the forwarded clock path exceeds the 350 ps insertion limit
      - serious
      - root at the east pin, lane leaves earliest, forwarded clock through a clock buffer
-     - own insertion script on the routed layout (first routed run)
+     - own clock report on the routed layout; route-03 still misses (392 ps at SS), open
    * - R12
      - 28 ps uncertainty and mux OCV leave no room in the ±35 ps lane window
      - serious
      - 5 ps uncertainty on the forwarded clocks; a buffer, not a mux, forwards the clock
-     - sign-off timing of the lane outputs; own per-lane table (first routed run)
+     - sign-off timing of the lane outputs; own per-lane table; route-03 misses at SS on lanes 2 to 5
+       (worst 40.4 ps), open
    * - R13
      - No budget for the clock spread of port registers
      - serious
      - port registers within ±25 ps of the mean on leaves of equal depth; lane offsets listed
-     - sign-off clocks check; own spread script (first routed run)
+     - sign-off clocks check (passes in route-03); own clock report (-9.6 to +14.3 ps at SS)
    * - R14
      - A 49,000-cell netlist grows to 56,000 to 61,000 placed cells
      - serious
      - ``DESC_DEPTH`` set from the placed count of the trial; write mask tied high
-     - placed cell count in the trial run record
+     - placed cell count in the trial run records (49,155 at depth 8; 64,097 after hold repair)
    * - R15
      - The throughput figure is 8.0 even when every CU is dummy
      - serious
