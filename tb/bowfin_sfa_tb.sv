@@ -2329,6 +2329,32 @@ module bowfin_sfa_tb;
       apply_okay();
     end
     wait_superframes(1);
+
+    step("anchor right after a core reset");
+    begin
+      config_t written = make_config(24, 4, 5, 8'h35, 7);
+
+      // The last apply left c behind the registers, which now hold another configuration. The reset
+      // clears the pending bank and only the automatic apply loads it again, so the header of the first
+      // superframe is compared with the reset values and the registers, and c matches neither.
+      write_config(written);
+      use_traffic_config(written);
+      auto_on_time = 0;
+      core_reset(0.5);
+      set_traffic(1, 1, 4);
+      while (cycle < core_rise + 3)
+        @(posedge core_clk);
+      fire_anchor();
+      wait_header_done();
+
+      // cut the first superframe, 612,540 symbols long at the reset values; the next takes the registers
+      wait_position(HEADER + CU * 3 + 21);
+      fire_anchor();
+      auto_on_time = 1;
+      wait_superframes(1);
+      wait_header_done();
+    end
+
     drain();
     wait_position(HEADER + 300);
     snapshot_check("core reset");
