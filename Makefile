@@ -32,8 +32,12 @@ include signoff/own.mk
 ci: model function place check-floorplan early
 
 # everything from a clean checkout to GDS, then the sign-off command and the own scripts
-signoff: flow-signoff
-	$(MAKE) --no-print-directory own-checks
+# The own scripts run whatever the sign-off command gave, and the target fails if either did
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory flow-signoff || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 early: $(PLACED_ODB)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) -j $(JOBS) --out build/signoff/early

@@ -257,8 +257,8 @@ the bands are:
 
 SRAM row k holds beams 2k and 2k+1 and spans their two stripes. Write data crosses column A and read
 data crosses column B. Only M6 runs east to west over a macro (M5 and M7 are vertical). That gives
-about 525 tracks per macro height for about 160 wires a row, so the M6 straps over the columns can stay
-sparse. The channel is sized for the controllers and up to eight hold buffers on each SRAM input.
+about 525 tracks per macro height for about 160 wires a row, so the M6 supply straps can take a fifth
+of them (see Power grid). The channel is sized for the controllers and up to eight hold buffers on each SRAM input.
 
 Pins: the west edge carries each beam's symbol and descriptor ports in its stripe, beam 0 at the top.
 The east edge carries each lane's 34 data pins and its ``fwd_clk`` together, lane 0 at the top, with
@@ -275,6 +275,14 @@ The grid is M1 rails, M5 and M6 straps (the M5 straps also cross each SRAM's M4 
 mesh on M7 to M9. The block's supply pins are its top straps. Signal routing stays on M1 to M7. Static
 IR drop must stay within 2.5% of each rail at SS, counting 3.5 mW for each SRAM (an estimate).
 
+The SRAMs set the grid. The supply analysis draws each macro's current at its centre and spreads it
+along the M4 bars to the nearest M5 straps, and from there through single vias to M6. With M5 pairs
+every 5.4 um and M6 every 10.8 um the drop at the SRAMs was 4.95% (route-03). The grid therefore has
+0.216 um M5 pairs every 2.7 um, placed so that a pair straddles the centre of each SRAM column, and
+M6 pairs every 3.6 um. On the placed trial this brought the drop to 2.0% with the same currents,
+against 2.56% with 0.12 um M5 straps and M6 every 5.4 um. The M5 straps take about 19% of the M5
+tracks and the M6 straps about 19% of M6.
+
 Clock tree
 ----------
 
@@ -287,6 +295,24 @@ and every other sink stays within 80 ps of them. Every other port register (west
 anchor) stays within 25 ps of the mean arrival, on leaves of equal depth. SRAM clock pins stay within
 40 ps of their staging and pointer registers, so that hold repair at the SRAM inputs stays small. The
 tree uses LVT or SLVT buffers on M5 to M7. hclk has its own small tree in the north band.
+
+The tree builder does not know these rules, so three groups of sinks come off the tree before it is
+built and go back on afterwards:
+
+* Each lane's 34 registers and its forwarded clock buffer share one leaf buffer. The eight lane
+  buffers hang on two trunk buffers, one for the northern and one for the southern four lanes, which
+  branch off the chain of single buffers between the clock mux and the register tree's root. The
+  branch point is chosen so that the lane registers arrive about 72 ps before the latest register.
+  One leaf a lane removes the spread between the lane's registers (12 ps in route-03, where they sat
+  on five leaves).
+* Each SRAM gets a buffer beside its clock pins, fed from the ancestor of a nearby queue register's
+  leaf whose arrival suits that register. In route-03 the buffer stood 34 um from the pins and the
+  slew at the pins was 97 ps at TT.
+* The lane registers, the inverters after their QN outputs and the data port buffers are SLVT. On
+  the clock side an LVT clock buffer and an LVT port buffer frame SLVT delay cells, which balance the
+  lane at SS from the placement estimate. After routing a trim picks LVT or SLVT for each cell of the
+  forwarded clock path from extracted parasitics, so as to centre each lane in its window. The flavors
+  share one layout, so the routing stays as it is.
 
 Budgets
 -------

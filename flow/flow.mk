@@ -28,8 +28,10 @@ PLACED_PICTURE := $(FLOW_BUILD)/reports/place.png
 CTS_ODB := $(FLOW_BUILD)/4_1_cts.odb
 FORWARD_ODB := $(FLOW_BUILD)/4_2_forward.odb
 CTS_REPAIRED_ODB := $(FLOW_BUILD)/4_3_clock_repair.odb
+SHIFT_HOLD_ODB := $(FLOW_BUILD)/4_4_shift_hold.odb
 GLOBAL_ROUTED_ODB := $(FLOW_BUILD)/5_1_global_route.odb
 ROUTED_ODB := $(FLOW_BUILD)/5_2_route.odb
+FILL_ODB := $(FLOW_BUILD)/6_1_fill.odb
 FINAL_DIR := $(FLOW_BUILD)/final
 FINAL_ODB := $(FINAL_DIR)/bowfin_sfa.odb
 FINAL_GDS := $(FINAL_DIR)/bowfin_sfa.gds
@@ -42,7 +44,7 @@ OPENROAD_STAGE = set -o pipefail; mkdir -p $(FLOW_LOGS); \
 	openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
 .PHONY: synth settings floorplan macros scan pins pdn global-place place scan-chains cts forward \
-	cts-repair global-route route final gds clock-reports flow-signoff check-floorplan flow-clean
+	cts-repair shift-hold global-route route final gds clock-reports flow-signoff check-floorplan flow-clean
 
 synth: $(SYNTH_NETLIST)
 settings: $(FLOW_SETTINGS)
@@ -57,6 +59,7 @@ scan-chains: $(PLACED_ODB)
 cts: $(CTS_ODB)
 forward: $(FORWARD_ODB)
 cts-repair: $(CTS_REPAIRED_ODB)
+shift-hold: $(SHIFT_HOLD_ODB)
 global-route: $(GLOBAL_ROUTED_ODB)
 route: $(ROUTED_ODB)
 final: $(FINAL_ODB)
@@ -112,14 +115,20 @@ $(FORWARD_ODB): $(CTS_ODB) constraints/func.sdc $(FLOW_SCRIPTS)/load.tcl $(FLOW_
 $(CTS_REPAIRED_ODB): $(FORWARD_ODB) constraints/func.sdc $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/clock_repair.tcl
 	$(OPENROAD_STAGE) $(FLOW_SCRIPTS)/clock_repair.tcl 2>&1 | tee $(FLOW_LOGS)/4_3_clock_repair.log
 
-$(GLOBAL_ROUTED_ODB): $(CTS_REPAIRED_ODB) constraints/func.sdc $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/global_route.tcl
+$(SHIFT_HOLD_ODB): $(CTS_REPAIRED_ODB) constraints/shift.sdc $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/shift_hold.tcl
+	$(OPENROAD_STAGE) $(FLOW_SCRIPTS)/shift_hold.tcl 2>&1 | tee $(FLOW_LOGS)/4_4_shift_hold.log
+
+$(GLOBAL_ROUTED_ODB): $(SHIFT_HOLD_ODB) constraints/func.sdc $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/global_route.tcl
 	$(OPENROAD_STAGE) $(FLOW_SCRIPTS)/global_route.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_global_route.log
 
 $(ROUTED_ODB): $(GLOBAL_ROUTED_ODB) $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/detail_route.tcl
 	$(OPENROAD_STAGE) $(FLOW_SCRIPTS)/detail_route.tcl 2>&1 | tee $(FLOW_LOGS)/5_2_route.log
 
-$(FINAL_ODB): $(ROUTED_ODB) $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/final.tcl
-	$(OPENROAD_STAGE) $(FLOW_SCRIPTS)/final.tcl 2>&1 | tee $(FLOW_LOGS)/6_1_final.log
+$(FILL_ODB): $(ROUTED_ODB) $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/final.tcl
+	$(OPENROAD_STAGE) $(FLOW_SCRIPTS)/final.tcl 2>&1 | tee $(FLOW_LOGS)/6_1_fill.log
+
+$(FINAL_ODB): $(FILL_ODB) constraints/func.sdc $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/lane_trim.tcl
+	$(OPENROAD_STAGE) $(FLOW_SCRIPTS)/lane_trim.tcl 2>&1 | tee $(FLOW_LOGS)/6_2_lane_trim.log
 
 # GDS from the final DEF and the kit's cell layouts. The technology file is written beside the DEF,
 # because KLayout finds the LEFs relative to the DEF's folder. The SRAMs have no layout in the kit
@@ -134,7 +143,7 @@ $(FINAL_GDS): $(FINAL_ODB)
 	GDS_ALLOW_EMPTY='fakeregfile_128x64' QT_QPA_PLATFORM=offscreen klayout -zz \
 		-rd design_name=bowfin_sfa -rd in_def=$(FINAL_DIR)/bowfin_sfa.def -rd in_files="$$GDS_FILES" \
 		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map="" \
-		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOGS)/6_2_gds.log
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOGS)/6_3_gds.log
 	test -s $@
 
 $(ROUTED_PICTURE): $(FINAL_GDS) $(FLOW_SCRIPTS)/layout_picture.py
@@ -148,7 +157,7 @@ $(ROUTED_PICTURE): $(FINAL_GDS) $(FLOW_SCRIPTS)/layout_picture.py
 # a session
 $(FLOW_BUILD)/reports/clock_%.txt: $(FINAL_ODB) constraints/func.sdc $(FLOW_SCRIPTS)/clock_report.tcl
 	export REPORT_CORNER=$* REPORT_ODB=$(FINAL_ODB) REPORT_SPEF=$(FINAL_DIR)/bowfin_sfa.spef REPORT_FILE=$@; \
-		$(OPENROAD_STAGE) $(FLOW_SCRIPTS)/clock_report.tcl 2>&1 | tee $(FLOW_LOGS)/6_3_clock_$*.log
+		$(OPENROAD_STAGE) $(FLOW_SCRIPTS)/clock_report.tcl 2>&1 | tee $(FLOW_LOGS)/6_5_clock_$*.log
 
 # Everything to GDS from a clean checkout, then the whole sign-off run
 flow-signoff: $(FINAL_GDS) $(CLOCK_REPORTS)

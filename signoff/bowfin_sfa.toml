@@ -84,3 +84,10 @@ from = ["*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan_out is read by the tester only in shift mode, where its register is clocked by scan_clk; in functional mode nothing samples it"
+
+# Lane registers sit on their own early leaf, so that each forwarded clock, which repeats the lane's
+# clock-to-output path, reaches its pin within the insertion limit. They are timed against their
+# forwarded clocks, not against the mean arrival.
+[[timing.offset]]
+name = ["g_beam[*].u_lane.*"]
+reason = "each lane's registers and its forwarded clock share one leaf, tapped ahead of the register tree so that fwd_clk reaches its pin within 350 ps; the lane outputs are timed against that forwarded clock"

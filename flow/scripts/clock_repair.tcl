@@ -23,8 +23,12 @@ estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 6 -max_buffer_percent 35 -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 35 -verbose
 set_case_analysis 0 $test_enable
+
+# Hold buffers can land far from some of their loads
+estimate_parasitics -placement
+repair_design
 
 detailed_placement
 check_placement -verbose

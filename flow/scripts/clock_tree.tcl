@@ -46,30 +46,32 @@ foreach sram [$block getInsts] {
   }
 }
 
-# The forwarded clock buffers are no sinks of their own. The tree builder would take them for
-# macros and pad them with delay cells up to the register latency, so they come off as well and go
-# back on their lane's register leaf.
-set lane_clocks {}
+# Each lane's 34 registers and its forwarded clock buffer come off the tree too. After the tree
+# they share one leaf of their own, tapped early enough that the forwarded clock reaches its pin
+# within the insertion limit, and a single leaf removes the spread between the lane's registers.
+set lane_sinks {}
 foreach inst [$block getInsts] {
-  if {![regexp {^g_beam\\?\[(\d)\\?\]\.u_lane\.u_forward/} [$inst getName] -> lane]} {
+  if {![regexp {^g_beam\\?\[(\d)\\?\]\.u_lane\.(.*)$} [$inst getName] -> lane rest]} {
     continue
   }
-  set input [$inst findITerm A]
-  set lane_flop ""
-  foreach load [[$input getNet] getITerms] {
-    set flop [$load getInst]
-    if {[string match SDFH* [[$flop getMaster] getName]] && [string match "g_beam?$lane?.u_lane.lane_valid*" [string map {\\ ""} [$flop getName]]]} {
-      set lane_flop $flop
-    }
+  if {[string match "u_forward/*" $rest]} {
+    set pin [$inst findITerm A]
+  } else {
+    set pin [$inst findITerm CLK]
   }
-  if {$lane_flop eq ""} {
-    error "no lane_valid register beside [$inst getName]"
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    continue
   }
-  dict set lane_clocks [$inst getName] [$lane_flop getName]
-  $input disconnect
+  dict lappend lane_sinks $lane $pin
+  $pin disconnect
 }
-if {[dict size $lane_clocks] != 8} {
-  error "found [dict size $lane_clocks] forwarded clock buffers, not 8"
+if {[dict size $lane_sinks] != 8} {
+  error "found lane sinks for [dict size $lane_sinks] lanes, not 8"
+}
+dict for {lane pins} $lane_sinks {
+  if {[llength $pins] != 35} {
+    error "lane $lane has [llength $pins] clock sinks, not 34 registers and a forwarded clock buffer"
+  }
 }
 
 # Clock wires are estimated on M5, where they are routed, and not with the platform's default
@@ -82,53 +84,198 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
 
-# Forwarded clock buffers on their lanes' leaves
-dict for {buffer flop} $lane_clocks {
-  set leaf [[[$block findInst $flop] findITerm CLK] getNet]
-  [[$block findInst $buffer] findITerm A] connect $leaf
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc arrival {pin} {
+  return [get_property $pin arrival_max_rise]
 }
 
-# Each SRAM gets a buffer of its own on the tree above its register's leaf, so that both clock pins
-# see about the register's arrival without loading its leaf. The two pins take 50 fF, so the buffer
-# is the largest of the tree's.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc pin_of {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc microns_of {dbu} {
+  return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc new_clock_buffer {name master input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# Each SRAM gets a buffer of its own beside its clock pins, fed from the ancestor of its register's
+# leaf whose arrival plus the buffer's delay comes nearest to the register's. The two pins take
+# 50 fF, so the buffer is the largest of the tree's, and it sits at the pins because a long wire
+# into them broke the clock slew limit.
 dict for {sram pins} $sram_clocks {
   set flop [$block findInst [dict get $pins wclk]]
-  set leaf [[$flop findITerm CLK] getNet]
-  set driver ""
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+  set register_arrival [arrival [pin_of [$flop findITerm CLK]]]
+  set candidates {}
+  set net [[$flop findITerm CLK] getNet]
+  for {set level 0} {$level < 4} {incr level} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set source [driver_of $net]
+    if {$source eq ""} {
+      break
+    }
+    lappend candidates $net [arrival [pin_of $source]]
+  }
+  if {$candidates eq ""} {
+    error "no tree above the register [$flop getName] of $sram"
+  }
+  set best ""
+  set best_error 1e9
+  foreach {net net_arrival} $candidates {
+    set error [expr {abs($net_arrival + 20.0 - $register_arrival)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
     }
   }
-  set sram_net $leaf
-  if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-    regexp {\[(\d)\\?\]} $sram -> beam
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] \
-      "sram_clock_buffer_$beam"]
-    set sram_net [odb::dbNet_create $block "sram_clock_$beam"]
-    # One level above the register's leaf buffer, because the SRAM's buffer with its 50 fF of pins
-    # arrives about a buffer's delay later than the leaf
-    set parent [[$driver findITerm A] getNet]
-    foreach iterm [$parent getITerms] {
-      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set parent [[[$iterm getInst] findITerm A] getNet]
-      }
-    }
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $sram_net
-    $buffer setLocation {*}[$flop getLocation]
-    $buffer setPlacementStatus PLACED
+  set macro [$block findInst $sram]
+  set macro_box [$macro getBBox]
+  set pin_box [[$macro findITerm wclk] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {[$pin_box xMin] > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$macro_box xMax] + 1200}]
+  } else {
+    set x [expr {[$macro_box xMin] - 3000}]
   }
+  regexp {\[(\d)\\?\]} $sram -> beam
+  set sram_net [new_clock_buffer "sram_clock_buffer_$beam" BUFx16f_ASAP7_75t_SL $best $x $pin_y]
   foreach pin {wclk rclk} {
-    [[$block findInst $sram] findITerm $pin] connect $sram_net
+    [$macro findITerm $pin] connect $sram_net
   }
-  puts "$sram on [$sram_net getName] beside [$flop getName]"
+  puts [format "%s on %s, register %s at %.1f ps" $sram [$best getName] [$flop getName] $register_arrival]
+}
+
+# Lane leaves are the earliest sinks. Their target lies 72 ps before the latest register, which
+# keeps the skew within 80 ps, and no later than 272 ps, which leaves about 78 ps for the
+# forwarded clock path within the 350 ps insertion limit.
+set latest 0
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set latest [expr {max($latest, [arrival [pin_of $clock]])}]
+}
+set lane_target [expr {min(272.0, max(235.0, $latest - 72.0))}]
+puts [format "latest register %.1f ps, lane leaf target %.1f ps" $latest $lane_target]
+
+# The lanes branch off the register tree above its first split, on the chain of single buffers
+# between the clock mux and the tree's root, where one more load changes no other sink. Two trunk
+# buffers, one for the northern and one for the southern four lanes, drive a buffer at each lane.
+set root [$block findInst clkbuf_0_core_clock_regs]
+if {$root eq "NULL"} {
+  error "no root buffer clkbuf_0_core_clock_regs in the register tree"
+}
+set taps {}
+set net [[$root findITerm A] getNet]
+while {1} {
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    break
+  }
+  lappend taps $net [arrival [pin_of $driver]] [$driver getInst]
+  set driver_inst [$driver getInst]
+  if {![string match BUF* [[$driver_inst getMaster] getName]]} {
+    break
+  }
+  set net [[$driver_inst findITerm A] getNet]
+}
+
+# About 25 ps for a trunk buffer and its wire, and as much again for a lane buffer
+set tap ""
+set tap_error 1e9
+foreach {net tap_arrival driver} $taps {
+  set error [expr {abs($tap_arrival + 50.0 - $lane_target)}]
+  if {$error < $tap_error} {
+    set tap $net
+    set tap_error $error
+    set tap_driver $driver
+  }
+}
+puts "lanes branch off [$tap getName]"
+
+set lane_centers {}
+dict for {lane sinks} $lane_sinks {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  dict set lane_centers $lane [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+foreach {half lanes} {north {0 1 2 3} south {4 5 6 7}} {
+  set sum_x 0
+  set sum_y 0
+  foreach lane $lanes {
+    lassign [dict get $lane_centers $lane] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set trunk [new_clock_buffer "lane_clock_trunk_$half" BUFx16f_ASAP7_75t_SL $tap \
+    [expr {$sum_x / 4}] [expr {$sum_y / 4}]]
+  foreach lane $lanes {
+    lassign [dict get $lane_centers $lane] x y
+    set lane_net [new_clock_buffer "lane_clock_buffer_$lane" BUFx16f_ASAP7_75t_SL $trunk $x $y]
+    foreach sink [dict get $lane_sinks $lane] {
+      $sink connect $lane_net
+    }
+  }
+}
+
+# Lanes that came out early get delay buffers ahead of their lane buffer
+estimate_parasitics -placement
+dict for {lane sinks} $lane_sinks {
+  for {set added 0} {1} {incr added} {
+    set sum 0
+    foreach sink $sinks {
+      set sum [expr {$sum + [arrival [pin_of $sink]]}]
+    }
+    set lane_arrival [expr {$sum / [llength $sinks]}]
+    if {$lane_arrival > $lane_target - 12.0 || $added == 8} {
+      break
+    }
+    set lane_buffer [$block findInst "lane_clock_buffer_$lane"]
+    set input [[$lane_buffer findITerm A] getNet]
+    lassign [$lane_buffer getLocation] x y
+    [$lane_buffer findITerm A] disconnect
+    set delayed [new_clock_buffer "lane_clock_delay_${lane}_$added" BUFx4_ASAP7_75t_SL $input $x $y]
+    [$lane_buffer findITerm A] connect $delayed
+    estimate_parasitics -placement
+  }
+  puts [format "lane %d registers at %.1f ps with %d delay buffers" $lane $lane_arrival $added]
 }
 
 detailed_placement
 check_placement -verbose
 
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 catch {report_clock_latency}

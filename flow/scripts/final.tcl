@@ -1,4 +1,4 @@
-# Fill, the final database, netlist and parasitics
+# Fill and parasitics of the routed design
 
 source [file join [file dirname [info script]] load.tcl]
 read_slow_corner
@@ -8,14 +8,9 @@ read_db $build/5_2_route.odb
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
+write_db $build/6_1_fill.odb
 
-set final $build/final
-file mkdir $final
-write_db $final/bowfin_sfa.odb
-write_def $final/bowfin_sfa.def
-write_verilog $final/bowfin_sfa.v
-
-# Extraction drops the router's patches from the database, so it comes after the writes.
+# Extraction drops the router's patches from the database, so it comes after the write.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $settings(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $final/bowfin_sfa.spef
+write_spef $build/6_1_fill.spef

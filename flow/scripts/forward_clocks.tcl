@@ -12,7 +12,7 @@ set_wire_rc -clock -layer M5
 set_flow_dont_use
 
 set block [ord::get_db_block]
-set delay_cell BUFx2_ASAP7_75t_L
+set delay_cell BUFx2_ASAP7_75t_SL
 
 proc lane_ports {lane} {
   set names [list "lane_valid\[$lane\]" "lane_sfm\[$lane\]"]
@@ -42,13 +42,61 @@ proc port_buffer_input {lane} {
   error "fwd_clk\[$lane\] has no port buffer"
 }
 
+# The data side of each lane's window runs on SLVT from the shared leaf to the pins: the registers,
+# the inverters after their QN and the port buffers. Shorter delays leave less on-chip variation on
+# the unshared paths, so the window narrows. The clock side gets SLVT delay cells between an LVT
+# forwarded clock buffer and an LVT port buffer, so that the final trim can move it either way.
+proc to_slvt {inst} {
+  set name [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_L$} $name _ASAP7_75t_SL fast_name]} {
+    $inst swapMaster [[ord::get_db] findMaster $fast_name]
+  }
+}
+
+proc output_loads {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load getInst] ne $inst} {
+          lappend loads [$load getInst]
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^g_beam\\?\[\d\\?\]\.u_lane\.} [$inst getName]] || [string match *u_forward/* [$inst getName]]} {
+    continue
+  }
+  to_slvt $inst
+  incr swapped
+  # QN's inverter and the port buffer behind it; the scan chain's next register stays as it is
+  foreach load [output_loads $inst] {
+    if {[string match INV* [[$load getMaster] getName]] || [string match BUF* [[$load getMaster] getName]]} {
+      to_slvt $load
+      incr swapped
+      foreach next [output_loads $load] {
+        if {[string match BUF* [[$next getMaster] getName]]} {
+          to_slvt $next
+          incr swapped
+        }
+      }
+    }
+  }
+}
+puts "$swapped lane cells on SLVT"
+
 # A delay cell goes in while the two sides differ by more than one cell's delay, which is taken
-# from the last cell put in (about 15 ps at the start).
+# from the last cell put in (about 10 ps at the start).
 estimate_parasitics -placement
 for {set lane 0} {$lane < 8} {incr lane} {
   lassign [lane_slacks $lane] setup hold
   puts [format "lane %d before: setup %.1f ps, hold %.1f ps" $lane $setup $hold]
-  set step 15.0
+  set step 10.0
   set added 0
   while {$hold - $setup > $step && $added < 12} {
     set input [port_buffer_input $lane]
@@ -57,7 +105,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
       -buffer_name "fwd_delay_${lane}_$added" -location [list [microns $x] [microns $y]]
     estimate_parasitics -placement
     lassign [lane_slacks $lane] new_setup new_hold
-    set step [expr {max(5.0, $new_setup - $setup)}]
+    set step [expr {max(4.0, $new_setup - $setup)}]
     set setup $new_setup
     set hold $new_hold
     incr added

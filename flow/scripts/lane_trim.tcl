@@ -1,0 +1,119 @@
+# Forwarded clock trim on the routed design, then the final database, netlist and parasitics
+
+# Each lane's clock path is centred in its data window at the slow corner from extracted
+# parasitics, by choosing LVT or SLVT for each cell between the lane leaf and the fwd_clk pin.
+# The forwarded clock stage leaves both flavors on that path, so the trim can move either way.
+# The flavors share one layout, so the routing stays as it is. One corner only: with two loaded,
+# the forwarded clocks' latency mixes them.
+source [file join [file dirname [info script]] load.tcl]
+read_slow_corner
+read_db $build/6_1_fill.odb
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+read_spef $build/6_1_fill.spef
+
+set block [ord::get_db_block]
+
+proc lane_ports {lane} {
+  set names [list "lane_valid\[$lane\]" "lane_sfm\[$lane\]"]
+  for {set bit 0} {$bit < 32} {incr bit} {
+    lappend names "lane_data\[[expr {32 * $lane + $bit}]\]"
+  }
+  return [get_ports $names]
+}
+
+# A cell swap leaves the generated clocks' source latency as it was, so every delay is computed
+# again before the slacks are read.
+proc lane_slacks {lane} {
+  sta::delays_invalid
+  set ports [lane_ports $lane]
+  set setup [[lindex [find_timing_paths -to $ports -path_delay max] 0] slack]
+  set hold [[lindex [find_timing_paths -to $ports -path_delay min] 0] slack]
+  return [list [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+}
+
+# Cells from the forwarded clock buffer to the pin, walking back from the port
+proc clock_path_cells {lane} {
+  global block
+  set cells {}
+  set net [[$block findBTerm "fwd_clk\[$lane\]"] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "fwd_clk\[$lane\] path ends without its forwarded clock buffer"
+    }
+    set cells [linsert $cells 0 $driver]
+    if {[string match "*u_forward/u_buf" [$driver getName]]} {
+      return $cells
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Through the timer's own edit, so that delays are recomputed
+proc flavor {inst slvt} {
+  set name [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_S?L$} $name [expr {$slvt ? "_ASAP7_75t_SL" : "_ASAP7_75t_L"}] name
+  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$name] 0]
+}
+
+# Each cell's flavor moves the clock by a few picoseconds and the moves add up, so one flip a cell
+# gives the effect of every choice.
+proc is_slvt {inst} {
+  return [string match *_SL [[$inst getMaster] getName]]
+}
+
+for {set lane 0} {$lane < 8} {incr lane} {
+  set cells [clock_path_cells $lane]
+  lassign [lane_slacks $lane] setup hold
+  puts [format "lane %d before: setup %.1f ps, hold %.1f ps, %d cells" $lane $setup $hold [llength $cells]]
+
+  set setup_moves {}
+  set hold_moves {}
+  foreach inst $cells {
+    set slvt [is_slvt $inst]
+    flavor $inst [expr {!$slvt}]
+    lassign [lane_slacks $lane] flipped_setup flipped_hold
+    flavor $inst $slvt
+    lappend setup_moves [expr {$flipped_setup - $setup}]
+    lappend hold_moves [expr {$flipped_hold - $hold}]
+  }
+
+  set best_choice 0
+  set best_score [expr {min($setup, $hold)}]
+  for {set choice 1} {$choice < (1 << [llength $cells])} {incr choice} {
+    set predicted_setup $setup
+    set predicted_hold $hold
+    for {set bit 0} {$bit < [llength $cells]} {incr bit} {
+      if {($choice >> $bit) & 1} {
+        set predicted_setup [expr {$predicted_setup + [lindex $setup_moves $bit]}]
+        set predicted_hold [expr {$predicted_hold + [lindex $hold_moves $bit]}]
+      }
+    }
+    if {min($predicted_setup, $predicted_hold) > $best_score} {
+      set best_score [expr {min($predicted_setup, $predicted_hold)}]
+      set best_choice $choice
+    }
+  }
+  set bit 0
+  foreach inst $cells {
+    if {($best_choice >> $bit) & 1} {
+      flavor $inst [expr {![is_slvt $inst]}]
+    }
+    incr bit
+  }
+  lassign [lane_slacks $lane] setup hold
+  puts [format "lane %d after: setup %.1f ps, hold %.1f ps (predicted %.1f)" $lane $setup $hold $best_score]
+}
+
+set final $build/final
+file mkdir $final
+write_db $final/bowfin_sfa.odb
+write_def $final/bowfin_sfa.def
+write_verilog $final/bowfin_sfa.v
+file copy -force $build/6_1_fill.spef $final/bowfin_sfa.spef

@@ -1,0 +1,29 @@
+# Hold repair in scan shift mode
+
+# In shift mode scan_clk runs both trees, so paths from the hclk bank into the core bank become
+# same-clock paths, with the two trees' insertion difference as skew. Functional-mode repair never
+# sees them. Delay added here sits on core_clk to hclk crossings in functional mode, which are
+# bounded by a max delay of one core_clk period.
+source [file join [file dirname [info script]] load.tcl]
+read_corners
+read_db $build/4_3_clock_repair.odb
+set ::clock_tree_built 1
+# The functional stages hold every endpoint to a constraint. Here the shift constraints serve only
+# to find hold paths, and the sign-off run checks them as a whole.
+read_sdc constraints/shift.sdc
+set_wire_parasitics
+set_wire_rc -clock -layer M5
+set_flow_dont_use
+
+estimate_parasitics -placement
+report_worst_slack -min
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -min
+report_worst_slack -max
+
+write_db $build/4_4_shift_hold.odb
