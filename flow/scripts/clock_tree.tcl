@@ -121,7 +121,9 @@ proc new_clock_buffer {name master input x y} {
 }
 
 # Each SRAM gets a buffer of its own beside its clock pins, fed from the ancestor of its register's
-# leaf whose arrival plus the buffer's delay comes nearest to the register's. The two pins take
+# leaf whose arrival plus the buffer's delay comes nearest to the register's. The buffer, its wire
+# and the pins took about 35 ps in route-04, where a figure of 20 ps left the pins up to 41 ps
+# after their registers. The two pins take
 # 50 fF, so the buffer is the largest of the tree's, and it sits at the pins because a long wire
 # into them broke the clock slew limit.
 dict for {sram pins} $sram_clocks {
@@ -147,7 +149,7 @@ dict for {sram pins} $sram_clocks {
   set best ""
   set best_error 1e9
   foreach {net net_arrival} $candidates {
-    set error [expr {abs($net_arrival + 20.0 - $register_arrival)}]
+    set error [expr {abs($net_arrival + 35.0 - $register_arrival)}]
     if {$error < $best_error} {
       set best $net
       set best_error $error
@@ -170,9 +172,10 @@ dict for {sram pins} $sram_clocks {
   puts [format "%s on %s, register %s at %.1f ps" $sram [$best getName] [$flop getName] $register_arrival]
 }
 
-# Lane leaves are the earliest sinks. Their target lies 72 ps before the latest register, which
-# keeps the skew within 80 ps, and no later than 272 ps, which leaves about 78 ps for the
-# forwarded clock path within the 350 ps insertion limit.
+# Lane leaves are the earliest sinks. Their target lies 71 ps before the latest register at the
+# placement estimate. Routed, the lane leaves came out 16 ps and the latest register 13 ps earlier
+# than estimated (route-04), so that keeps the skew within 80 ps, while the forwarded clock, about
+# 87 ps after its leaf, stays within the 350 ps insertion limit.
 set latest 0
 foreach inst [$block getInsts] {
   set clock [$inst findITerm CLK]
@@ -181,7 +184,7 @@ foreach inst [$block getInsts] {
   }
   set latest [expr {max($latest, [arrival [pin_of $clock]])}]
 }
-set lane_target [expr {min(272.0, max(235.0, $latest - 72.0))}]
+set lane_target [expr {min(279.0, max(235.0, $latest - 71.0))}]
 puts [format "latest register %.1f ps, lane leaf target %.1f ps" $latest $lane_target]
 
 # The lanes branch off the register tree above its first split, on the chain of single buffers
@@ -259,14 +262,14 @@ dict for {lane sinks} $lane_sinks {
       set sum [expr {$sum + [arrival [pin_of $sink]]}]
     }
     set lane_arrival [expr {$sum / [llength $sinks]}]
-    if {$lane_arrival > $lane_target - 12.0 || $added == 8} {
+    if {$lane_arrival > $lane_target - 6.0 || $added == 8} {
       break
     }
     set lane_buffer [$block findInst "lane_clock_buffer_$lane"]
     set input [[$lane_buffer findITerm A] getNet]
     lassign [$lane_buffer getLocation] x y
     [$lane_buffer findITerm A] disconnect
-    set delayed [new_clock_buffer "lane_clock_delay_${lane}_$added" BUFx4_ASAP7_75t_SL $input $x $y]
+    set delayed [new_clock_buffer "lane_clock_delay_${lane}_$added" BUFx2_ASAP7_75t_SL $input $x $y]
     [$lane_buffer findITerm A] connect $delayed
     estimate_parasitics -placement
   }

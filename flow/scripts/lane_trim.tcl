@@ -14,12 +14,16 @@ read_spef $build/6_1_fill.spef
 
 set block [ord::get_db_block]
 
-proc lane_ports {lane} {
+proc lane_port_names {lane} {
   set names [list "lane_valid\[$lane\]" "lane_sfm\[$lane\]"]
   for {set bit 0} {$bit < 32} {incr bit} {
     lappend names "lane_data\[[expr {32 * $lane + $bit}]\]"
   }
-  return [get_ports $names]
+  return $names
+}
+
+proc lane_ports {lane} {
+  return [get_ports [lane_port_names $lane]]
 }
 
 # A cell swap leaves the generated clocks' source latency as it was, so every delay is computed
@@ -62,34 +66,71 @@ proc flavor {inst slvt} {
   replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$name] 0]
 }
 
-# Each cell's flavor moves the clock by a few picoseconds and the moves add up, so one flip a cell
-# gives the effect of every choice.
+# The data side gives two more choices: the lane's 34 inverters after the register outputs, and its
+# 34 data port buffers, each group in one flavor.
+proc data_path_groups {lane} {
+  global block
+  set inverters {}
+  set buffers {}
+  foreach name [lane_port_names $lane] {
+    set net [[$block findBTerm $name] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+        lappend buffers $buffer
+        set inverter_net [[$buffer findITerm A] getNet]
+        foreach driver [$inverter_net getITerms] {
+          if {[$driver isOutputSignal] && [string match INV* [[[$driver getInst] getMaster] getName]]} {
+            lappend inverters [$driver getInst]
+          }
+        }
+      }
+    }
+  }
+  return [list $inverters $buffers]
+}
+
+# Each flavor choice moves the lane by a few picoseconds and the moves add up, so one flip a choice
+# gives the effect of every combination.
 proc is_slvt {inst} {
   return [string match *_SL [[$inst getMaster] getName]]
 }
 
+proc flip {group} {
+  foreach inst $group {
+    flavor $inst [expr {![is_slvt $inst]}]
+  }
+}
+
 for {set lane 0} {$lane < 8} {incr lane} {
-  set cells [clock_path_cells $lane]
+  set groups {}
+  foreach inst [clock_path_cells $lane] {
+    lappend groups [list $inst]
+  }
+  foreach group [data_path_groups $lane] {
+    if {[llength $group] > 0} {
+      lappend groups $group
+    }
+  }
   lassign [lane_slacks $lane] setup hold
-  puts [format "lane %d before: setup %.1f ps, hold %.1f ps, %d cells" $lane $setup $hold [llength $cells]]
+  puts [format "lane %d before: setup %.1f ps, hold %.1f ps, %d choices" $lane $setup $hold [llength $groups]]
 
   set setup_moves {}
   set hold_moves {}
-  foreach inst $cells {
-    set slvt [is_slvt $inst]
-    flavor $inst [expr {!$slvt}]
+  foreach group $groups {
+    flip $group
     lassign [lane_slacks $lane] flipped_setup flipped_hold
-    flavor $inst $slvt
+    flip $group
     lappend setup_moves [expr {$flipped_setup - $setup}]
     lappend hold_moves [expr {$flipped_hold - $hold}]
   }
 
   set best_choice 0
   set best_score [expr {min($setup, $hold)}]
-  for {set choice 1} {$choice < (1 << [llength $cells])} {incr choice} {
+  for {set choice 1} {$choice < (1 << [llength $groups])} {incr choice} {
     set predicted_setup $setup
     set predicted_hold $hold
-    for {set bit 0} {$bit < [llength $cells]} {incr bit} {
+    for {set bit 0} {$bit < [llength $groups]} {incr bit} {
       if {($choice >> $bit) & 1} {
         set predicted_setup [expr {$predicted_setup + [lindex $setup_moves $bit]}]
         set predicted_hold [expr {$predicted_hold + [lindex $hold_moves $bit]}]
@@ -101,9 +142,9 @@ for {set lane 0} {$lane < 8} {incr lane} {
     }
   }
   set bit 0
-  foreach inst $cells {
+  foreach group $groups {
     if {($best_choice >> $bit) & 1} {
-      flavor $inst [expr {![is_slvt $inst]}]
+      flip $group
     }
     incr bit
   }

@@ -15,6 +15,11 @@ set_wire_parasitics
 set_wire_rc -clock -layer M5
 set_flow_dont_use
 
+# The lane outputs share their path with the functional lane window, which any delay here would
+# spoil. In route-04 their shift-mode hold was met without buffers at the routed corners (+12 ps at
+# SS, +3 ps at FF), so they are left out of this repair, and sign-off checks them.
+set_false_path -hold -to [get_ports {lane_data[*] lane_valid[*] lane_sfm[*]}]
+
 estimate_parasitics -placement
 report_worst_slack -min
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
