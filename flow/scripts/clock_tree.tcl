@@ -253,27 +253,48 @@ foreach {half lanes} {north {0 1 2 3} south {4 5 6 7}} {
   }
 }
 
-# Lanes that came out early get delay buffers ahead of their lane buffer
+# Lanes that came out early get a smaller lane buffer, and a delay buffer ahead of it once the
+# smallest is not late enough. A delay buffer adds about 20 ps, a size step 3 to 6 ps.
+proc lane_arrival {sinks} {
+  set sum 0
+  foreach sink $sinks {
+    set sum [expr {$sum + [arrival [pin_of $sink]]}]
+  }
+  return [expr {$sum / [llength $sinks]}]
+}
+
+set lane_sizes {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+  BUFx6f_ASAP7_75t_SL}
 estimate_parasitics -placement
 dict for {lane sinks} $lane_sinks {
-  for {set added 0} {1} {incr added} {
-    set sum 0
-    foreach sink $sinks {
-      set sum [expr {$sum + [arrival [pin_of $sink]]}]
+  set lane_buffer [$block findInst "lane_clock_buffer_$lane"]
+  set added 0
+  while {1} {
+    set best_size ""
+    set best_error 1e9
+    foreach size $lane_sizes {
+      $lane_buffer swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set error [expr {abs([lane_arrival $sinks] - $lane_target)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best_size $size
+      }
     }
-    set lane_arrival [expr {$sum / [llength $sinks]}]
-    if {$lane_arrival > $lane_target - 6.0 || $added == 8} {
+    $lane_buffer swapMaster [[ord::get_db] findMaster $best_size]
+    estimate_parasitics -placement
+    set arrival [lane_arrival $sinks]
+    if {$arrival > $lane_target - 6.0 || $added == 4} {
       break
     }
-    set lane_buffer [$block findInst "lane_clock_buffer_$lane"]
     set input [[$lane_buffer findITerm A] getNet]
     lassign [$lane_buffer getLocation] x y
     [$lane_buffer findITerm A] disconnect
     set delayed [new_clock_buffer "lane_clock_delay_${lane}_$added" BUFx2_ASAP7_75t_SL $input $x $y]
     [$lane_buffer findITerm A] connect $delayed
-    estimate_parasitics -placement
+    incr added
   }
-  puts [format "lane %d registers at %.1f ps with %d delay buffers" $lane $lane_arrival $added]
+  puts [format "lane %d registers at %.1f ps with %s and %d delay buffers" $lane $arrival $best_size $added]
 }
 
 detailed_placement
