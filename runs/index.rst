@@ -47,6 +47,16 @@ standard cells without tap and end cells.
      - 0
      - 0
      - 64,097 / 64.7% utilization
+   * - ``route-04``
+     - GDS; sign-off ``ir`` only
+     - n/a
+     - -23.3 (after trim)
+     - n/a
+     - +27.9 (lanes)
+     - 0
+     - 0
+     - 13,968 hold buffers added
 
-Records: ``trial-01-02.rst``, ``route-03.rst``. From route-03 on, slack figures are the sign-off
-command's, on parasitics extracted from the routed layout.
+Records: ``trial-01-02.rst``, ``route-03.rst``, ``route-04.rst``. Route-03's slack figures are the
+sign-off command's, on parasitics extracted from the routed layout. Route-04's come from the flow's
+own clock report on the same kind of parasitics, since only the sign-off ``ir`` check ran on it.
