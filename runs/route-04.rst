@@ -55,10 +55,10 @@ Results
      - route-03
      - route-04
      - limit
-   * - forwarded clock pins
+   * - forwarded clock pins (flow report)
      - 409 to 427 ps
      - 342.8 to 347.0 ps
-     - 350 ps
+     - 350 ps, from the pin
    * - lane registers
      - 300 to 312 ps, five leaves a lane
      - 246.0 to 252.2 ps, one leaf a lane
@@ -83,6 +83,11 @@ Results
      - 10,287
      - 13,501 functional, 467 shift
      -
+
+The flow's clock report counts arrivals from the clock's edge at the port's driving cell, so its
+figures include about 36 ps of the core_clk input before the pin. The own clock report, which
+holds the insertion limit, counts from the core_clk pin (in route-03, 392 ps there against 409 to 427 ps
+in the flow report). Skews and offsets are the same in both.
 
 Global routing reported no overflow (20.3% usage), and detailed routing ended with no violations.
 

@@ -121,9 +121,9 @@ proc new_clock_buffer {name master input x y} {
 }
 
 # Each SRAM gets a buffer of its own beside its clock pins, fed from the ancestor of its register's
-# leaf whose arrival plus the buffer's delay comes nearest to the register's. The buffer, its wire
-# and the pins took about 35 ps in route-04, where a figure of 20 ps left the pins up to 41 ps
-# after their registers. The two pins take
+# leaf whose arrival plus the buffer's delay comes nearest to 15 ps before the register's. The
+# buffer, its wire and the pins took about 35 ps in route-04 and route-05, and the pins still came
+# up to 40.4 ps after the queue's registers. The two pins take
 # 50 fF, so the buffer is the largest of the tree's, and it sits at the pins because a long wire
 # into them broke the clock slew limit.
 dict for {sram pins} $sram_clocks {
@@ -149,7 +149,7 @@ dict for {sram pins} $sram_clocks {
   set best ""
   set best_error 1e9
   foreach {net net_arrival} $candidates {
-    set error [expr {abs($net_arrival + 35.0 - $register_arrival)}]
+    set error [expr {abs($net_arrival + 35.0 - ($register_arrival - 15.0))}]
     if {$error < $best_error} {
       set best $net
       set best_error $error
@@ -172,10 +172,11 @@ dict for {sram pins} $sram_clocks {
   puts [format "%s on %s, register %s at %.1f ps" $sram [$best getName] [$flop getName] $register_arrival]
 }
 
-# Lane leaves are the earliest sinks. Their target lies 71 ps before the latest register at the
+# Lane leaves are the earliest sinks. Their target lies 65 ps before the latest register at the
 # placement estimate. Routed, the lane leaves came out 16 ps and the latest register 13 ps earlier
-# than estimated (route-04), so that keeps the skew within 80 ps, while the forwarded clock, about
-# 87 ps after its leaf, stays within the 350 ps insertion limit.
+# than estimated (route-04), so that keeps the skew within 80 ps. The forwarded clock follows its
+# leaf by about 95 ps, and insertion counts from the core_clk pin, about 36 ps after the clock's
+# edge at the driver, so a leaf at up to 290 ps keeps the forwarded clock within 350 ps.
 set latest 0
 foreach inst [$block getInsts] {
   set clock [$inst findITerm CLK]
@@ -184,7 +185,7 @@ foreach inst [$block getInsts] {
   }
   set latest [expr {max($latest, [arrival [pin_of $clock]])}]
 }
-set lane_target [expr {min(279.0, max(235.0, $latest - 71.0))}]
+set lane_target [expr {min(290.0, max(235.0, $latest - 65.0))}]
 puts [format "latest register %.1f ps, lane leaf target %.1f ps" $latest $lane_target]
 
 # The lanes branch off the register tree above its first split, on the chain of single buffers
