@@ -19,16 +19,17 @@ set_false_path -to $lane_ports
 set test_enable [get_ports scan_en]
 unset_case_analysis $test_enable
 
+# Slew and capacitance with 20% to spare: routed, a net of 72 loads reached 335 ps at FF against 320
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -max_buffer_percent 35 -verbose
 set_case_analysis 0 $test_enable
 
 # Hold buffers can land far from some of their loads
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 detailed_placement
 check_placement -verbose

@@ -120,15 +120,27 @@ proc new_clock_buffer {name master input x y} {
   return $output
 }
 
-# Each SRAM gets a buffer of its own beside its clock pins, fed from the ancestor of its register's
-# leaf whose arrival plus the buffer's delay comes nearest to 15 ps before the register's. The
-# buffer, its wire and the pins took about 35 ps in route-04 and route-05, and the pins still came
-# up to 40.4 ps after the queue's registers. The two pins take
+# Each SRAM gets a buffer of its own beside its clock pins, fed from the ancestor of a nearby
+# register's leaf whose arrival plus the buffer's delay comes nearest to the mean arrival of the
+# registers that drive the SRAM's inputs. The buffer, its wire and the pins take about 35 ps. The
+# two pins take
 # 50 fF, so the buffer is the largest of the tree's, and it sits at the pins because a long wire
 # into them broke the clock slew limit.
 dict for {sram pins} $sram_clocks {
   set flop [$block findInst [dict get $pins wclk]]
-  set register_arrival [arrival [pin_of [$flop findITerm CLK]]]
+  set sum 0.0
+  set count 0
+  foreach register [get_fanin -to [get_pins "$sram/*_in*"] -startpoints_only -only_cells -flat] {
+    set clock [get_pins -quiet [get_full_name $register]/CLK]
+    if {[llength $clock] == 1} {
+      set sum [expr {$sum + [arrival $clock]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no registers drive the inputs of $sram"
+  }
+  set register_arrival [expr {$sum / $count}]
   set candidates {}
   set net [[$flop findITerm CLK] getNet]
   for {set level 0} {$level < 4} {incr level} {
@@ -149,7 +161,7 @@ dict for {sram pins} $sram_clocks {
   set best ""
   set best_error 1e9
   foreach {net net_arrival} $candidates {
-    set error [expr {abs($net_arrival + 35.0 - ($register_arrival - 15.0))}]
+    set error [expr {abs($net_arrival + 35.0 - $register_arrival)}]
     if {$error < $best_error} {
       set best $net
       set best_error $error
@@ -169,14 +181,14 @@ dict for {sram pins} $sram_clocks {
   foreach pin {wclk rclk} {
     [$macro findITerm $pin] connect $sram_net
   }
-  puts [format "%s on %s, register %s at %.1f ps" $sram [$best getName] [$flop getName] $register_arrival]
+  puts [format "%s on %s, %d input registers at %.1f ps" $sram [$best getName] $count $register_arrival]
 }
 
-# Lane leaves are the earliest sinks. Their target lies 65 ps before the latest register at the
-# placement estimate. Routed, the lane leaves came out 16 ps and the latest register 13 ps earlier
-# than estimated (route-04), so that keeps the skew within 80 ps. The forwarded clock follows its
-# leaf by about 95 ps, and insertion counts from the core_clk pin, about 36 ps after the clock's
-# edge at the driver, so a leaf at up to 290 ps keeps the forwarded clock within 350 ps.
+# Lane leaves are the earliest sinks. Their target lies 58 ps before the latest register at the
+# placement estimate. Routed, the skew came out 3 to 14 ps larger than estimated (route-05 and
+# clean-06), so that keeps it within 80 ps. The forwarded clock follows its leaf by about 95 ps,
+# and insertion counts from the core_clk pin, about 36 ps after the clock's edge at the driver, so
+# a leaf at up to 290 ps keeps the forwarded clock within 350 ps.
 set latest 0
 foreach inst [$block getInsts] {
   set clock [$inst findITerm CLK]
@@ -185,12 +197,14 @@ foreach inst [$block getInsts] {
   }
   set latest [expr {max($latest, [arrival [pin_of $clock]])}]
 }
-set lane_target [expr {min(290.0, max(235.0, $latest - 65.0))}]
+set lane_target [expr {min(290.0, max(235.0, $latest - 58.0))}]
 puts [format "latest register %.1f ps, lane leaf target %.1f ps" $latest $lane_target]
 
 # The lanes branch off the register tree above its first split, on the chain of single buffers
-# between the clock mux and the tree's root, where one more load changes no other sink. Two trunk
-# buffers, one for the northern and one for the southern four lanes, drive a buffer at each lane.
+# between the clock mux and the tree's root, where one more load changes no other sink. That chain
+# stands at the middle of the core, about 90 um from the lanes, so each half (the northern and the
+# southern four lanes) gets two repeaters on the way to its trunk buffer, which drives a buffer at
+# each lane. Without them the slew at the trunk buffers was 78 ps at TT (clean-06).
 set root [$block findInst clkbuf_0_core_clock_regs]
 if {$root eq "NULL"} {
   error "no root buffer clkbuf_0_core_clock_regs in the register tree"
@@ -210,11 +224,11 @@ while {1} {
   set net [[$driver_inst findITerm A] getNet]
 }
 
-# About 25 ps for a trunk buffer and its wire, and as much again for a lane buffer
+# About 25 ps for each repeater, the trunk buffer and the lane buffer
 set tap ""
 set tap_error 1e9
 foreach {net tap_arrival driver} $taps {
-  set error [expr {abs($tap_arrival + 50.0 - $lane_target)}]
+  set error [expr {abs($tap_arrival + 100.0 - $lane_target)}]
   if {$error < $tap_error} {
     set tap $net
     set tap_error $error
@@ -243,8 +257,15 @@ foreach {half lanes} {north {0 1 2 3} south {4 5 6 7}} {
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
-  set trunk [new_clock_buffer "lane_clock_trunk_$half" BUFx16f_ASAP7_75t_SL $tap \
-    [expr {$sum_x / 4}] [expr {$sum_y / 4}]]
+  set half_x [expr {$sum_x / 4}]
+  set half_y [expr {$sum_y / 4}]
+  lassign [$tap_driver getLocation] tap_x tap_y
+  set feed $tap
+  foreach step {1 2} {
+    set feed [new_clock_buffer "lane_clock_repeater_${half}_$step" BUFx16f_ASAP7_75t_SL $feed \
+      [expr {$tap_x + ($half_x - $tap_x) * $step / 3}] [expr {$tap_y + ($half_y - $tap_y) * $step / 3}]]
+  }
+  set trunk [new_clock_buffer "lane_clock_trunk_$half" BUFx16f_ASAP7_75t_SL $feed $half_x $half_y]
   foreach lane $lanes {
     lassign [dict get $lane_centers $lane] x y
     set lane_net [new_clock_buffer "lane_clock_buffer_$lane" BUFx16f_ASAP7_75t_SL $trunk $x $y]

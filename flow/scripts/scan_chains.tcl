@@ -76,6 +76,23 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers added: $buffered"
 
+# In shift mode scan_clk runs both trees, so its port buffer is a clock buffer, and the hclk clock
+# mux at the north edge gets a buffer of its own beside it. With one BUFx2 for both muxes the slew
+# at the hclk mux was 107 ps at TT.
+set scan_clk_input [lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0]
+set scan_clk_buffer [$scan_clk_input getInst]
+$scan_clk_buffer swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set scan_clk_net [[$scan_clk_buffer findITerm Y] getNet]
+set ahb_mux [$block findInst u_ahb_clock_mux/u_mux]
+set ahb_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] scan_clock_buffer_ahb]
+set ahb_net [odb::dbNet_create $block scan_clock_ahb]
+[$ahb_buffer findITerm A] connect $scan_clk_net
+[$ahb_buffer findITerm Y] connect $ahb_net
+[$ahb_mux findITerm B1] disconnect
+[$ahb_mux findITerm B1] connect $ahb_net
+lassign [$ahb_mux getLocation] x y
+place_near $ahb_buffer [microns $x] [microns $y]
+
 # Lane registers beside their pins. Each lane output register and the inverter after its QN go on
 # the row of its port buffer, so that the 34 data paths of a lane, and its forwarded clock, are
 # equally short and the lane's data arrive together.

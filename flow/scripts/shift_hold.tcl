@@ -15,6 +15,10 @@ set_wire_parasitics
 set_wire_rc -clock -layer M5
 set_flow_dont_use
 
+# The sign-off run times the scan flops' functional inputs in shift mode too, so scan_en is left
+# free here, as in the functional repair.
+unset_case_analysis [get_ports scan_en]
+
 # The lane outputs share their path with the functional lane window, which any delay here would
 # spoil. In route-04 their shift-mode hold was met without buffers at the routed corners (+12 ps at
 # SS, +3 ps at FF), so they are left out of this repair, and sign-off checks them.
