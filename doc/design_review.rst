@@ -74,23 +74,26 @@ shows the fix. Bench runs are named by their ``+test`` argument.
      - A balanced tree plus the forwarded clock path exceeds the 350 ps insertion limit
      - serious
      - root at the east pin, lane leaves earliest, forwarded clock through a clock buffer
-     - own clock report on the routed layout; route-03 still misses (392 ps at SS), open
+     - own clock report on the routed layout: 316.8 ps at SS in clean-06, against 392 ps in
+       route-03, with one leaf a lane on its own branch
    * - R12
      - 28 ps uncertainty and mux OCV leave no room in the ±35 ps lane window
      - serious
      - 5 ps uncertainty on the forwarded clocks; a buffer, not a mux, forwards the clock
-     - sign-off timing of the lane outputs; own per-lane table; route-03 misses at SS on lanes 2 to 5
-       (worst 40.4 ps), open
+     - sign-off timing of the lane outputs and the own per-lane table: every lane within ±17.7 ps
+       at SS and ±11.4 ps at FF in clean-06 (route-03 missed at SS on lanes 2 to 5)
    * - R13
      - No budget for the clock spread of port registers
      - serious
      - port registers within ±25 ps of the mean on leaves of equal depth; lane offsets listed
-     - sign-off clocks check (passes in route-03); own clock report (-9.6 to +14.3 ps at SS)
+     - sign-off clocks check (passes in clean-06); own clock report (-11.7 to +18.0 ps at SS in
+       clean-06), with the lane registers listed as offsets
    * - R14
      - A 49,000-cell netlist grows to 56,000 to 61,000 placed cells
      - serious
      - ``DESC_DEPTH`` set from the placed count of the trial; write mask tied high
-     - placed cell count in the trial run records (49,155 at depth 8; 64,097 after hold repair)
+     - placed cell count in the trial run records (49,155 at depth 8); 67,182 cells after the
+       tree, hold repair in both modes and routing in clean-06
    * - R15
      - The throughput figure is 8.0 even when every CU is dummy
      - serious
