@@ -301,13 +301,16 @@ built and go back on afterwards:
 
 * Each lane's 34 registers and its forwarded clock buffer share one leaf buffer. The eight lane
   buffers hang on two trunk buffers, one for the northern and one for the southern four lanes, which
-  branch off the chain of single buffers between the clock mux and the register tree's root. The
-  branch point is chosen so that the lane registers arrive about 72 ps before the latest register.
-  One leaf a lane removes the spread between the lane's registers (12 ps in route-03, where they sat
-  on five leaves).
-* Each SRAM gets a buffer beside its clock pins, fed from the ancestor of a nearby queue register's
-  leaf whose arrival suits that register. In route-03 the buffer stood 34 um from the pins and the
-  slew at the pins was 97 ps at TT.
+  branch off the chain of single buffers between the clock mux and the register tree's root, with two
+  repeaters on the 90 um between that chain and each trunk. The lane registers are aimed 58 ps before
+  the latest register at the placement estimate, and each lane buffer is sized (BUFx16f down to
+  BUFx6f) to meet that. Routed, the skew comes out a few picoseconds above the estimate's difference,
+  and the forwarded clocks stay about 30 ps inside the insertion limit. One leaf a lane removes the
+  spread between the lane's registers (12 ps in route-03, where they sat on five leaves).
+* Each SRAM gets a buffer beside its clock pins, fed from the ancestor of a nearby register's leaf
+  whose arrival, plus about 35 ps for the buffer and the pins, comes nearest to the mean arrival of
+  the registers that drive the SRAM's inputs. In route-03 the buffer stood 34 um from the pins and
+  the slew at the pins was 97 ps at TT.
 * The lane registers, the inverters after their QN outputs and the data port buffers are SLVT. On
   the clock side an LVT clock buffer and an LVT port buffer frame SLVT delay cells, which balance the
   lane at SS from the placement estimate. After routing a trim picks LVT or SLVT for each cell of the
@@ -350,3 +353,15 @@ Size
 scan hold repair and the clock tree add several thousand cells after synthesis, so the depth is set
 once, from the placed count of the first trial, to bring the placed count nearest 49,000. Throughput
 does not depend on it.
+
+RTL freeze
+----------
+
+The RTL (``rtl/`` and the SRAM model in ``sim/``) is frozen as it stands after the change that moved
+``discarding`` ahead of its first use in ``beam_input``. At freeze the bench passes all 11 runs on the
+RTL, and in clean-06 (``make signoff`` from a clean checkout) also on the synthesized and the routed
+netlist from three random starts and from all ones, with 100% line and branch coverage and 28 of 30
+mutants caught. From here every RTL change is listed below with its reason, and coverage and
+mutants run in CI on every landing.
+
+No RTL change has been made since the freeze.
