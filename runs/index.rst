@@ -56,7 +56,37 @@ standard cells without tap and end cells.
      - 0
      - 0
      - 13,968 hold buffers added
+   * - ``route-05``
+     - GDS (flow report only)
+     - n/a
+     - +12.3 (after trim)
+     - n/a
+     - +12.4 (lanes)
+     - 0
+     - 0
+     - skew 79.1 ps
+   * - ``clean-06``
+     - make signoff from a clean checkout
+     - +0.009
+     - +12.3
+     - 0
+     - -0.85 (FF); -51.4 (shift)
+     - 0
+     - 0
+     - 67,182 / 65.9% utilization
+   * - ``clean-08``
+     - make signoff from a clean checkout
+     - -21.5
+     - +12.6
+     - -0.32
+     - -5.4 (FF); -9.9 (shift)
+     - 0
+     - 0
+     - 67,342 / 66.0% utilization
 
-Records: ``trial-01-02.rst``, ``route-03.rst``, ``route-04.rst``. Route-03's slack figures are the
-sign-off command's, on parasitics extracted from the routed layout. Route-04's come from the flow's
-own clock report on the same kind of parasitics, since only the sign-off ``ir`` check ran on it.
+Records: ``trial-01-02.rst``, ``route-03.rst``, ``route-04.rst``, ``route-05.rst``, ``clean-06.rst``,
+``clean-08.rst``. The slack figures of route-03, clean-06 and clean-08 are the sign-off command's,
+on parasitics extracted from the routed layout. Route-04's and route-05's come from the flow's own
+clock report on the same kind of parasitics, since the sign-off command did not run on them (only
+its ``ir`` check on route-04). Clean-07 was stopped at the clock tree stage and decided nothing.
+``signoff.csv`` holds the figures that the sign-off command recorded from clean-08.

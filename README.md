@@ -7,26 +7,32 @@ phase. One capacity-unit counter drives all beams, and each beam fits its frames
 or fills with dummy capacity units. It is one flat block in ASAP7 with eight 128x64 two-port SRAMs,
 running at 1.0625 GHz (941 ps) and carrying one symbol per beam per cycle, 8.5 Gsym/s in all.
 
-<img src="runs/route-03-final.png" width="280" alt="final placement, route-03: registers by unit (input blue, queue green, insertion and lanes orange, scheduler red, AHB registers purple), SRAMs black">
+<img src="runs/clean-08-final.png" width="280" alt="final placement, clean-08: registers by unit (input blue, queue green, insertion and lanes orange, scheduler red, AHB registers purple), SRAMs black">
 
-The design is **not signed off**. Run route-03 went to GDS and through the sign-off command's
-timing, layout, logic and deck checks; ir, slack and electrical fail, and the bench, gate-level
-simulation, coverage and mutants ran separately on the RTL only. Every miss stands in
-`signoff/pending` with its figure. The RTL is not frozen yet.
+The design is **not signed off**. `make signoff` from a clean checkout (run clean-08) went from
+synthesis to GDS and through every check of the sign-off command in both modes, gate-level
+simulation, the decks, bench, coverage and mutants included, and through the project's own
+scripts. Run again on that database with the pending list up to date, the sign-off command passes 26 checks and gives OPEN, since all that fails is listed. Setup at SS misses by 21.5 ps on the event counters' clock-gate enables
+behind the core reset fan-out, hold misses by 5.4 ps at FF and 9.9 ps in shift mode on a few scan
+inputs, and the scan_clk slew at one buffer is 72.6 ps at TT. Each miss stands in `signoff/pending`
+with its figure and cause. The RTL is frozen (see the plan, RTL freeze).
 
 | target (SS, 0.63 V, 100 C, with OCV) | specification | measured | run |
 |---|---|---|---|
-| core_clk period, setup | 941 ps, 28 ps uncertainty | +0.1 ps at SS, +12.2 ps at FF (internal paths) | route-03 |
-| hold, SS and FF | 8 ps uncertainty | -3.1 ps at FF (32 scan inputs), -56 ps in shift mode | route-03 |
-| core_clk skew | 80 ps | 46.9 ps at SS, 48.9 ps at FF (own script) | route-03 |
-| insertion delay, sinks and fwd_clk pins | 350 ps | 391.9 ps at fwd_clk[4] at SS (own script), missed | route-03 |
-| lane data to its forwarded clock | within 35 ps at SS and FF | lanes 2 to 5 out at SS (worst +40.4 ps); all within at FF (`views/lane_timing.csv`) | route-03 |
-| lane-to-lane forwarded clocks | 150 ps | 18.0 ps at SS | route-03 |
-| SLVT share of cells | 28% or less | 10.8% | route-03 |
-| outline, utilization | 1.4 to 1, 52% at start | 114.5 x 164.2 um core (1.43); 56% placed, 64.7% final | trial-02, route-03 |
-| placed cells | about 49,000 | 49,155 placed, 64,097 after tree and hold repair, `DESC_DEPTH` 8 | trial-02, route-03 |
-| signal routing | M1 to M7 | M2 to M7, no overflow, 0 DRC after routing | route-03 |
-| static IR drop | 2.5% per rail | 4.95% VDD, 4.21% VSS (3.5 mW a SRAM, an estimate), missed | route-03 |
+| core_clk period, setup | 941 ps, 28 ps uncertainty | -21.5 ps at SS on 33 counter clock-gate enables, missed; +18.4 ps at FF | clean-08 |
+| hold, SS and FF | 8 ps uncertainty | +10.7 ps at SS; -5.4 ps at FF (6 scan inputs); -9.9 ps in shift mode (2 scan inputs), missed | clean-08 |
+| core_clk skew | 80 ps | 67.7 ps at SS, 48.0 ps at FF (own script) | clean-08 |
+| insertion delay, sinks and fwd_clk pins | 350 ps | 324.4 ps at SS, 199.2 ps at FF (own script) | clean-08 |
+| lane data to its forwarded clock | within 35 ps at SS and FF | every lane within 17.8 ps at SS and 11.4 ps at FF (`views/lane_timing.csv`) | clean-08 |
+| lane-to-lane forwarded clocks | 150 ps | 6.0 ps at SS | clean-08 |
+| port registers against their mean | 25 ps | 14.9 ps at SS | clean-08 |
+| SRAM clock pins against their input registers | 40 ps | 33.7 ps at SS | clean-08 |
+| clock-pin slew at TT | 60 ps | 57.0 ps in func mode; 72.6 ps in shift mode at one scan_clk buffer, missed | clean-08 |
+| SLVT share of cells | 28% or less | 11.5% | clean-08 |
+| outline, utilization | 1.4 to 1, 52% at start | 114.5 x 164.2 um core (1.43); 56% placed, 66.0% final | trial-02, clean-08 |
+| placed cells | about 49,000 | 49,155 placed, 67,342 after the trees and hold repair, `DESC_DEPTH` 8 | trial-02, clean-08 |
+| signal routing | M1 to M7 | M2 to M7, no overflow, 0 DRC after routing | clean-08 |
+| static IR drop | 2.5% per rail | 2.10% VDD, 1.51% VSS (3.5 mW a SRAM, an estimate) | clean-08 |
 | throughput | 8 lane symbols a cycle, 100% payload fill | 8.0 and 100 | bench `workload` |
 
 Figures that involve the SRAMs rest on their typical-only Liberty view and are estimates.
@@ -44,7 +50,7 @@ Figures that involve the SRAMs rest on their typical-only Liberty view and are e
 | `flow/` | synthesis settings (ORFS) and the project's own Tcl stages |
 | `signoff/` | the sign-off configuration, the specification's locked limits, the list of open items (`pending`) and the project's own scripts (`scripts/`) |
 | `views/` | hand-off tables: the per-lane data-to-clock spread at SS and FF (`lane_timing.csv`, generated by `make own-lane-table`) |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, and the figures recorded by the sign-off command (`signoff.csv`) |
 
 ## Use
 
@@ -68,17 +74,21 @@ and may be a link to a cache folder.
 
 ## Open items
 
-- The forwarded clocks reach their pins after 350 ps at SS, and lanes 2 to 5 miss the 35 ps
-  window at SS: the lanes need their own short branch of the tree and finer balancing.
-- Hold in shift mode (-56 ps), hold at FF (-3.1 ps), one slew miss after hold repair, and the IR
-  drop at the SRAMs (4.95%) are open; causes in `runs/route-03.rst`.
-- The scan_clk port buffer added to `flow/scripts/scan_chains.tcl` after route-03 has not been
-  through the whole flow yet.
-- The sign-off command's drc read 41 of 204 windows in route-03; gate-level simulation has not run.
-- Mutant survivors with no test yet: the apply-armed flag stuck at 1 (it repeats a copy of an
-  unchanged transfer bank), one SRAM read enable stuck at 1 (reads that no output uses), and one
-  beam's take-upper condition stuck at 1 (the same mutant on another beam is caught by the workload
-  run).
+- Setup at SS: the synchronized core reset reaches the event counters' clock-gate enables through
+  seven placement buffers. A registered reset branch for the counter bank (an RTL change after
+  freeze) or a reset tree built like a clock tree is next.
+- Hold: a few scan inputs miss at FF and in shift mode after routing. A hold repair on the routed
+  database, as a scripted ECO stage, is next.
+- The scan_clk wire from its port buffer at the east edge to the buffer beside the hclk mux needs a
+  repeater.
+- Two mutants survive, and no legal stimulus at the ports shows either: beam 6's SRAM read enable
+  stuck at 1 (the extra reads are never used, since the queue takes read data only in the cycle
+  after its own read), and beam 4's take-upper condition stuck at 1 (it differs only in header,
+  pilot and idle slots, where the insertion unit sends its own symbols or nothing). The same
+  take-upper mutant with `ended` alone stuck is caught on beam 6.
 - The lane multicycle paths (0 for setup, -1 for hold against the forwarded clocks) rest on the
   bench's check, in every run, that every lane output changes only at a rising edge of its own
   fwd_clk.
+- The sign-off command's deck run checks a fifth of the layout's 10 um windows (its rule for dies
+  of this size), so the drc pass covers those windows only.
+- The abstract, timing model and final constraints for hand-off are not written yet.
