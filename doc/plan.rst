@@ -256,14 +256,50 @@ That gives a core of 114.48 by 159.84 um and, with a 2.16 um margin for the pins
 a die of 118.80 by 164.16 um (19,502 um2), at 51.4% starting utilization. The reset registers added
 after freeze (26 flops) change none of these figures.
 
-The height must hold a column of four SRAMs under the north band of ``ahb_regs``. That band holds
-the slave's 967 um2 at the same 52% over the core's width, so it is 17.28 um tall on the grid. Each
-SRAM is 33.6 um tall, and its M4 pins stay on the track grid only if it sits on the 2.16 um grid.
-Stacked SRAMs therefore stand at a pitch of 34.56 um and share the 0.96 um gap between them as one
-keep-out, where no row runs. The column is 3 x 34.56 + 33.6 + 2 x 1 um of end keep-outs = 139.28 um,
-and with the band it needs 156.56 um of the 159.84. An earlier floorplan gave every SRAM its own 1 um
-keep-out above and below, a pitch of 36.72 um, and had to raise the core by 4.32 um (clean-08, a die
-of 20,015 um2).
+Each SRAM is 33.6 um tall, and its M4 pins stay on the track grid only if it sits on the 2.16 um
+grid. Over an SRAM only M6 runs east to west (M5 and M7 are vertical, and the macro blocks M1 to
+M4), so in release 1.1, where stacked SRAMs stood 0.96 um apart, a column of four was a wall of
+139 um with M6 as its only way across. The routed release 1.1 database (clean-19) shows how much
+crosses it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets across
+     - column A, signal / clock
+     - column B, signal / clock
+   * - over the SRAM of row 0 (beams 0 and 1), on M6
+     - 137 / 5
+     - 121 / 19
+   * - over row 1 (beams 2 and 3)
+     - 186 / 4
+     - 140 / 21
+   * - over row 2 (beams 4 and 5)
+     - 164 / 16
+     - 120 / 20
+   * - over row 3 (beams 6 and 7)
+     - 126 / 19
+     - 137 / 11
+   * - through the three 0.96 um gaps
+     - 63 / 8
+     - 69 / 9
+   * - round the north and south ends
+     - 144 / 11
+     - 47 / 1
+
+Clock nets that had pins on both sides of a column ran round its end rather than over the crowded
+M6, up to three times their span, and they set release 1.1's worst clock slew and latest registers.
+Stacked SRAMs therefore stand 5.28 um apart (a pitch of 38.88 um, the first on the grid that leaves
+5 um), and no row runs between them. Such a crossing has about 110 M4 and 140 M2 tracks besides
+its M6, enough for the busiest row's 190 nets without the M6 over the SRAMs. The column is 3 x 38.88
++ 33.6 = 150.24 um and stands centred in the core, which leaves 4.32 um below it and 5.28 um above
+it as crossings of the same kind. The script ``flow/scripts/column_demand.tcl`` counts these nets
+on a routed database.
+
+The register slave's north band no longer spans the core over the columns, because the column tops
+now reach into it. It fills the 93.76 um beside the columns at the density of the rest of the core,
+967 / 7,150 of the free area, which makes it 21.60 um deep, and the beam stripes below it run from
+2.16 to 140.40 um.
 
 The data flows west to east in eight horizontal stripes, beam 0 at the top, and from west to east
 the bands are:
@@ -276,10 +312,19 @@ the bands are:
 #. SRAM column B (beams 1, 3, 5, 7), orientation R0, pins facing west into the same channel;
 #. the eight ``beam_insert`` and ``lane_out`` units, each beside its lane's pins.
 
-SRAM row k holds beams 2k and 2k+1 and spans their two stripes. Write data crosses column A and read
-data crosses column B. Only M6 runs east to west over a macro (M5 and M7 are vertical). That gives
-about 525 tracks per macro height for about 160 wires a row, so the M6 supply straps can take a fifth
-of them (see Power grid). The channel is sized for the controllers and up to eight hold buffers on each SRAM input.
+SRAM row k holds beams 2k and 2k+1 and lies across their two stripes, a few micrometres higher
+than them because the column is centred. Write data crosses column A and read data crosses column B.
+The channel is sized for the controllers and up to eight hold buffers on each SRAM input.
+
+The bands set the columns' places, and the placer keeps to them only loosely. In clean-19 about half
+of each even beam's frame queue stood west of column A, since the channel also held the odd beams'
+input stages. We tried holding every unit in its band with placement regions on the new columns
+(trial-21). Every register then stood in its band, but column A carried about 2,150 nets instead of
+1,140, because the interface from an input stage to its queue is about 200 signals a beam, and the
+clock tree came out far worse at global route (a clock slew of 167 ps at TT against 78 ps in
+clean-19). With the crossings alone and the placer left free (trial-24) the slew was 54 ps. The flow
+therefore holds the columns, crossings and keep-outs, and the floorplan check reports for each unit
+how many of its registers stand outside its band.
 
 Pins: the west edge carries each beam's symbol and descriptor ports in its stripe, beam 0 at the top.
 The east edge carries each lane's 34 data pins and its ``fwd_clk`` together, lane 0 at the top, with
@@ -340,12 +385,23 @@ built and go back on afterwards:
   forwarded clock path from extracted parasitics, so as to centre each lane in its window. The flavors
   share one layout, so the routing stays as it is.
 
-Over the SRAM columns only M6 runs across, and the western SRAMs' write data take almost all of it.
-A clock net that must cross a column therefore runs round the column's end instead, up to three times
-its span. Beam 4's prefetch buffers have registers on both sides of their SRAM, and their gated
-tree's crossing nets set the worst clock-pin slew and the latest registers (clean-19). Moving the
-tree's buffers to their loads' side, clock nets on M4 as well, and region constraints that keep the
-prefetch buffers on the read side were each worse (trials 17 to 20).
+A clock gate whose registers stand on both sides of an SRAM column would take its gated tree across
+the column. In clean-19 the placer split the prefetch buffers of beams 0 and 4 across column A, and
+those trees set the worst clock slew and the latest registers. Before the tree is built, the flow
+therefore gives each such gate a copy beside its registers on the other side, with the same clock,
+enable and test enable inputs. A copy is the same gate, so equivalence holds, and only the enable
+net crosses the column. Registers above or below the column do not count, because a net between
+them passes the column's end. On trial-26's placement 55 gates were copied, most of them the
+prefetch buffers of the beams whose queues the placer spread across a column.
+
+Clock nets of the tree builder's own may still cross a column where a leaf or a branch has sinks on
+both sides. The own clock report lists every clock net with pins on both sides of a column, with its
+wire length against its span, and fails on any that is not a designed trunk (a net named
+``clock_trunk_*``). We tried building the top of the tree by hand, with a trunk buffer for the sinks
+on each side of the columns standing at the mouth of a crossing, so that the tree builder built
+each side's tree locally (trial-23). The builder then balanced the sides by delaying every other
+branch, and the latest register came 48 ps later than with one tree. That structure is not in the
+flow, so the report still lists the builder's crossing nets (see Open items in the README).
 
 Budgets
 -------

@@ -124,6 +124,109 @@ foreach inst $macros {
   }
 }
 
+# Crossings between stacked SRAMs: at least 5 um, with no row in them, so that M2 and M4 cross the
+# column there
+set columns {}
+foreach inst $macros {
+  dict lappend columns [[$inst getBBox] xMin] $inst
+}
+set column_boxes {}
+foreach x [lsort -integer [dict keys $columns]] {
+  set stack [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [dict get $columns $x]]
+  for {set index 1} {$index < [llength $stack]} {incr index} {
+    set below [[lindex $stack [expr {$index - 1}]] getBBox]
+    set above [[lindex $stack $index] getBBox]
+    set gap [expr {[$above yMin] - [$below yMax]}]
+    if {$gap < 5.0 * $dbu} {
+      miss [format "crossing between [[lindex $stack $index] getName] and the SRAM below is %.2f um" [microns $gap]]
+    }
+    foreach row [$block getRows] {
+      set area [$row getBBox]
+      if {[$area xMin] < [$below xMax] && [$area xMax] > [$below xMin] && [$area yMin] < [$above yMin]
+          && [$area yMax] > [$below yMax]} {
+        miss "row [$row getName] runs into the crossing below [[lindex $stack $index] getName]"
+        break
+      }
+    }
+  }
+  set first [[lindex $stack 0] getBBox]
+  set last [[lindex $stack end] getBBox]
+  lappend column_boxes [list [$first xMin] [$first yMin] [$first xMax] [$last yMax]]
+}
+puts "SRAM columns: [llength $column_boxes]"
+
+# Band figures, reported and not held: the registers of each unit on the far side of a column from
+# its band, and the nets with pins on both sides of each column beside it
+proc band_side {x} {
+  global column_boxes
+  set side 0
+  foreach box $column_boxes {
+    if {$x > [lindex $box 0]} {
+      incr side
+    }
+  }
+  return [lindex {west channel east} $side]
+}
+set unit_bands {
+  {g_beam\[*\].u_input*} west
+  {g_beam\[*\].u_queue*} channel
+  u_scheduler* channel
+  {g_beam\[*\].u_insert*} east
+  {g_beam\[*\].u_lane*} east
+}
+set outside {}
+set registers {}
+foreach inst [$block getInsts] {
+  if {![string match *DFF* [[$inst getMaster] getName]] && ![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [string map {\\ ""} [$inst getName]]
+  foreach {pattern band} $unit_bands {
+    if {[string match $pattern $name]} {
+      regexp {^(g_beam\[\d\]\.u_\w+|u_\w+)} $name -> unit
+      set unit [regsub {\[\d\]} $unit {[*]}]
+      dict incr registers $unit
+      set box [$inst getBBox]
+      if {[band_side [expr {([$box xMin] + [$box xMax]) / 2}]] ne $band} {
+        dict incr outside $unit
+      }
+      break
+    }
+  }
+}
+foreach unit [lsort [dict keys $registers]] {
+  set count [expr {[dict exists $outside $unit] ? [dict get $outside $unit] : 0}]
+  puts [format "FIGURE registers_outside_band %-20s %5d of %5d" $unit $count [dict get $registers $unit]]
+}
+set crossing_nets [lrepeat [llength $column_boxes] 0]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set index 0
+  foreach box $column_boxes {
+    lassign $box x0 y0 x1 y1
+    if {[tcl::mathfunc::min {*}$xs] < $x0 && [tcl::mathfunc::max {*}$xs] > $x1
+        && [tcl::mathfunc::min {*}$ys] <= $y1 && [tcl::mathfunc::max {*}$ys] >= $y0} {
+      lset crossing_nets $index [expr {[lindex $crossing_nets $index] + 1}]
+    }
+    incr index
+  }
+}
+foreach count $crossing_nets name {A B} {
+  puts "FIGURE nets_across_column_$name $count"
+}
+
 # Pin sides, and the order of beams and lanes from north to south
 proc pin_side {bterm} {
   global die

@@ -46,7 +46,8 @@ OPENROAD_STAGE = set -o pipefail; mkdir -p $(FLOW_LOGS); \
 	openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
 .PHONY: synth settings floorplan macros scan pins pdn global-place place scan-chains cts forward \
-	cts-repair hold shift-hold hold-census global-route route hold-eco final gds clock-reports flow-signoff check-floorplan flow-clean
+	cts-repair hold shift-hold hold-census global-route global-route-clock route hold-eco final gds clock-reports \
+	column-demand flow-signoff check-floorplan flow-clean
 
 synth: $(SYNTH_NETLIST)
 settings: $(FLOW_SETTINGS)
@@ -133,6 +134,15 @@ $(SHIFT_HOLD_ODB): $(HOLD_ODB) constraints/shift.sdc $(FLOW_SCRIPTS)/load.tcl $(
 $(GLOBAL_ROUTED_ODB): $(SHIFT_HOLD_ODB) constraints/func.sdc $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/global_route.tcl
 	$(OPENROAD_STAGE) $(FLOW_SCRIPTS)/global_route.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_global_route.log
 
+# Clock-pin slew and register arrivals from the global routes, at TT and SS, for judging a change
+# before detailed routing
+GLOBAL_ROUTE_CLOCK_REPORTS := $(FLOW_BUILD)/reports/global_route_clock_TT.txt $(FLOW_BUILD)/reports/global_route_clock_SS.txt
+global-route-clock: $(GLOBAL_ROUTE_CLOCK_REPORTS)
+$(FLOW_BUILD)/reports/global_route_clock_%.txt: $(GLOBAL_ROUTED_ODB) constraints/func.sdc $(FLOW_SCRIPTS)/global_route_clock.tcl
+	mkdir -p $(FLOW_BUILD)/reports; export REPORT_CORNER=$* REPORT_FILE=$@.tmp; \
+		$(OPENROAD_STAGE) $(FLOW_SCRIPTS)/global_route_clock.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_clock_$*.log
+	mv $@.tmp $@
+
 # Detailed routing, then the hold repair on the routed database from extracted parasitics in both
 # modes, in one session (hold_eco.tcl says why)
 $(ROUTED_ODB) $(HOLD_ECO_ODB) &: $(GLOBAL_ROUTED_ODB) constraints/func.sdc constraints/shift.sdc \
@@ -174,6 +184,11 @@ $(ROUTED_PICTURE): $(FINAL_GDS) $(FLOW_SCRIPTS)/layout_picture.py
 $(FLOW_BUILD)/reports/clock_%.txt: $(FINAL_ODB) constraints/func.sdc $(FLOW_SCRIPTS)/clock_report.tcl
 	export REPORT_CORNER=$* REPORT_ODB=$(FINAL_ODB) REPORT_SPEF=$(FINAL_DIR)/bowfin_sfa.spef REPORT_FILE=$@; \
 		$(OPENROAD_STAGE) $(FLOW_SCRIPTS)/clock_report.tcl 2>&1 | tee $(FLOW_LOGS)/6_5_clock_$*.log
+
+# Routed nets across each SRAM column, by place and layer
+column-demand: $(FINAL_ODB) $(FLOW_SCRIPTS)/column_demand.tcl
+	mkdir -p $(FLOW_BUILD)/reports; export DEMAND_ODB=$(FINAL_ODB) DEMAND_FILE=$(FLOW_BUILD)/reports/column_demand.txt; \
+		$(OPENROAD_STAGE) $(FLOW_SCRIPTS)/column_demand.tcl 2>&1 | tee $(FLOW_LOGS)/6_6_column_demand.log
 
 # Everything to GDS from a clean checkout, then the whole sign-off run
 flow-signoff: $(FINAL_GDS) $(CLOCK_REPORTS) views

@@ -74,6 +74,88 @@ dict for {lane pins} $lane_sinks {
   }
 }
 
+# SRAM columns, west to east
+set column_edges {}
+set column_bottom 1e12
+set column_top 0
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] isBlock]} {
+    set box [$sram getBBox]
+    dict set column_edges [$box xMin] [$box xMax]
+    set column_bottom [expr {min($column_bottom, [$box yMin])}]
+    set column_top [expr {max($column_top, [$box yMax])}]
+  }
+}
+
+proc column_side {x} {
+  global column_edges
+  set side 0
+  dict for {left right} $column_edges {
+    if {$x > $left} {
+      incr side
+    }
+  }
+  return $side
+}
+
+# A clock gate with registers on both sides of an SRAM column, beside it, takes its gated tree
+# across the column, and in release 1.1 such trees set the worst clock slew and the latest
+# registers. Each such gate gets a copy beside its registers on the other side, with the same clock,
+# enable and test enable, so every register still sees the same gated clock.
+set clones 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  lassign [$gate getLocation] gate_x gate_y
+  set home [column_side $gate_x]
+  set sides [dict create $home {}]
+  set registers 0
+  foreach load [$gated getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    incr registers
+    set box [[$load getInst] getBBox]
+    if {[$box yMax] > $column_bottom && [$box yMin] < $column_top} {
+      dict lappend sides [column_side [expr {([$box xMin] + [$box xMax]) / 2}]] $load
+    }
+  }
+  if {[dict size $sides] < 2} {
+    continue
+  }
+  dict for {side loads} $sides {
+    if {$side == $home} {
+      continue
+    }
+    set name "[$gate getName]_side$side"
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated getName]_side$side"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      $load disconnect
+      $load connect $net
+      lassign [[$load getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $clone setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    $clone setPlacementStatus PLACED
+    incr clones
+    puts [format "%s: %d of %d registers across a column get a copy of the gate" \
+      [$gate getName] [llength $loads] $registers]
+  }
+}
+puts "clock gates copied: $clones"
+detailed_placement
+
 # Clock wires are estimated on M5, where they are routed, and not with the platform's default
 # of 51 ohm/um.
 set_wire_rc -clock -layer M5

@@ -49,19 +49,36 @@ set core_height 159.84
 puts [format "Core %.2f x %.2f um, %.1f%% utilization by the synthesized cells and SRAMs" \
   $core_width $core_height [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
 
-# The AHB band along the north edge holds the register slave at the same density
-set ahb_area [area_matching $areas {^u_registers}]
-set north_band [expr {ceil($ahb_area / 0.52 / $core_width / $grid) * $grid}]
-
-# A column of four SRAMs must fit under the north band. Stacked SRAMs (33.6 um) share one keep-out,
-# the 0.96 um that the 2.16 um grid leaves between them, and the column keeps 1 um at its ends.
-set sram_pitch [expr {ceil(33.6 / $grid) * $grid}]
-set sram_column [expr {3 * $sram_pitch + 33.6 + 2 * 1.0}]
-puts [format "SRAM column %.2f um at a pitch of %.2f um, north band %.2f um, %.2f um left" \
-  $sram_column $sram_pitch $north_band [expr {$core_height - $north_band - $sram_column}]]
-if {$core_height < $sram_column + $north_band} {
-  error "the SRAM column and the north band do not fit in the core"
+# SRAM columns with designed crossings. Only M6 runs east to west over an SRAM, and in release 1.1
+# the write data took 94% of it over column A, so clock nets that had to cross ran round the
+# column's end. Stacked SRAMs therefore stand 5.28 um apart, where M2 and M4 cross the column, and
+# the column is centred in the core with a crossing of about the same size at each end.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set sram_width [microns [[$inst getMaster] getWidth]]
+    set sram_height [microns [[$inst getMaster] getHeight]]
+  }
 }
+set keep_out 1.0
+set crossing 5.0
+set sram_pitch [expr {ceil(($sram_height + $crossing) / $grid) * $grid}]
+set sram_column [expr {3 * $sram_pitch + $sram_height + 2 * $keep_out}]
+set column_width [expr {$sram_width + 2 * $keep_out}]
+puts [format "SRAM column %.2f um at a pitch of %.2f um, %.2f um of crossing between SRAMs" \
+  $sram_column $sram_pitch [expr {$sram_pitch - $sram_height}]]
+set end_crossing [expr {($core_height - $sram_column) / 2.0 + $keep_out}]
+puts [format "about %.2f um of crossing at each end of a column" $end_crossing]
+if {$end_crossing < 4.0} {
+  error "the SRAM column leaves no crossing at its ends"
+}
+
+# The AHB band along the north edge, notched round the column tops, holds the register slave at
+# the density of the rest of the core
+set ahb_area [area_matching $areas {^u_registers}]
+set free_area [expr {$core_width * $core_height - 2 * $column_width * $sram_column}]
+set band_width [expr {$core_width - 2 * $column_width}]
+set north_band [expr {round($ahb_area / $cell_area * $free_area / $band_width / $grid) * $grid}]
+puts [format "north band %.2f um deep over %.2f um beside the columns" $north_band $band_width]
 
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -74,6 +91,7 @@ source $settings(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set beam_top [expr {$margin + $core_height - $north_band}]
 odb::dbDoubleProperty_create $block beam_top_um $beam_top
 odb::dbDoubleProperty_create $block beam_bottom_um $margin
+odb::dbDoubleProperty_create $block sram_pitch_um $sram_pitch
 puts [format "Die %.2f x %.2f um, core %.2f x %.2f um, beam stripes from %.2f to %.2f um" \
   $die_width $die_height $core_width $core_height $margin $beam_top]
 

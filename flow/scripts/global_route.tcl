@@ -40,6 +40,13 @@ free_hold_buffers
 set test_enable [get_ports scan_en]
 unset_case_analysis $test_enable
 set_false_path -hold -to [get_ports {lane_data[*] lane_valid[*] lane_sfm[*]}]
+
+# The input ports stay out as well and are left to the hold ECO on the extracted design. Their
+# budgets count from the register that the constraints pick by its clock arrival when they are
+# read, and here that is before the routes exist, since the router finds the clock nets through
+# the constraints. In clean-19 that register sat 4.9 ps ahead of the mean at FF by this estimate,
+# and the repair put 133 hold buffers on west inputs that the extracted design did not need.
+set_false_path -hold -from [all_inputs -no_clocks]
 set hold_margin 8
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose

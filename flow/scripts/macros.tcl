@@ -8,8 +8,6 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
 set core_right [microns [$core xMax]]
-set beam_top [[odb::dbDoubleProperty_find $block beam_top_um] getValue]
-set beam_bottom [[odb::dbDoubleProperty_find $block beam_bottom_um] getValue]
 
 # One SRAM per beam, numbered by the beam that the instance path names
 set srams {}
@@ -58,17 +56,15 @@ set site [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 set column_a [expr {$core_left + round(($width(west) + $keep_out) / $site) * $site}]
 set column_b [expr {$core_left + round(($width(west) + $width(channel) + $sram_width + 3 * $keep_out) / $site) * $site}]
 
-# Rows of the column on the 2.16 um grid, where the SRAM's M4 pins fall on M4 tracks, stacked at
-# the largest whole pitch that the two beam stripes of a row allow and centred on the stripes.
-# Stacked SRAMs may share one keep-out, the gap of at least 0.9 um that the grid leaves.
+# Rows of the column at the floorplan's pitch, on the 2.16 um grid where the SRAM's M4 pins fall on
+# M4 tracks, with the column centred in the core
 set grid 2.16
-set stacked_gap 0.9
-set row_pitch [expr {floor(($beam_top - $beam_bottom) / 4.0 / $grid) * $grid}]
-if {$row_pitch < $sram_height + $stacked_gap} {
-  error "row pitch $row_pitch um leaves no keep-out between SRAMs"
-}
+set row_pitch [[odb::dbDoubleProperty_find $block sram_pitch_um] getValue]
+set crossing [expr {$row_pitch - $sram_height}]
 set stack_height [expr {3 * $row_pitch + $sram_height}]
-set stack_bottom [expr {round((($beam_top + $beam_bottom - $stack_height) / 2.0) / $grid) * $grid}]
+set core_bottom [microns [$core yMin]]
+set core_top [microns [$core yMax]]
+set stack_bottom [expr {round((($core_bottom + $core_top - $stack_height) / 2.0) / $grid) * $grid}]
 
 for {set row 0} {$row < 4} {incr row} {
   set y [expr {$stack_bottom + (3 - $row) * $row_pitch}]
@@ -96,7 +92,7 @@ foreach inst $placed {
       continue
     }
     set x_overlap [expr {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]}]
-    set gap [dbu [expr {$x_overlap ? $stacked_gap : 2 * $keep_out}]]
+    set gap [dbu [expr {$x_overlap ? $crossing : 2 * $keep_out}]]
     if {[$box xMin] < [$other_box xMax] + $gap && [$other_box xMin] < [$box xMax] + $gap
         && [$box yMin] < [$other_box yMax] + $gap && [$other_box yMin] < [$box yMax] + $gap} {
       error "[$inst getName] and [$other getName] are too close"
@@ -119,8 +115,10 @@ foreach inst $placed {
   }
 }
 
-# Keep-outs as cut rows, then tap cells, at the kit's 25 um spacing
+# Keep-outs as cut rows, then tap cells, at the kit's 25 um spacing. Above and below each SRAM the
+# rows are cut over half the crossing, so no cell stands between stacked SRAMs and the crossings
+# keep all their M2 and M4 tracks.
 tapcell -distance 25 -tapcell_master $settings(TAP_CELL_NAME) -endcap_master $settings(TAP_CELL_NAME) \
-  -halo_width_x $keep_out -halo_width_y $keep_out
+  -halo_width_x $keep_out -halo_width_y [expr {$crossing / 2.0}]
 
 write_db $build/2_2_macros.odb

@@ -16,6 +16,9 @@ set port_register_limit 25.0
 set sram_register_limit 40.0
 set slew_limit 60.0
 
+# Clock nets that may cross an SRAM column
+set column_trunks {clock_trunk_*}
+
 set failures {}
 
 proc fail {text} {
@@ -247,6 +250,196 @@ if {$corner eq "TT"} {
   if {$outside > 0} {
     fail [format "%d clock pins over %.0f ps of slew, worst %.1f ps" $outside $slew_limit $worst]
   }
+}
+
+# Clock nets across the SRAM columns. The geometry is the same at every corner.
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+
+# We trace the clock nets from the core_clk and hclk pins through every cell whose output net has
+# the CLOCK signal type, clock gates included. The signal type alone also marks the scan_clk nets
+# ahead of the clock muxes, and one of them crosses the eastern column.
+set clock_nets {}
+set pending {}
+foreach port {core_clk hclk} {
+  set bterm [$block findBTerm $port]
+  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+    lappend pending [$bterm getNet]
+  }
+}
+while {[llength $pending] > 0} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  if {[dict exists $clock_nets $net]} {
+    continue
+  }
+  dict set clock_nets $net 1
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    foreach output [[$load getInst] getITerms] {
+      set next [$output getNet]
+      if {[$output isOutputSignal] && $next ne "NULL" && [$next getSigType] eq "CLOCK"} {
+        lappend pending $next
+      }
+    }
+  }
+}
+
+# SRAM columns, west to east
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    set box [$inst getBBox]
+    lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set columns {}
+foreach box [lsort -integer -index 0 $sram_boxes] {
+  lassign $box x0 y0 x1 y1
+  set last [lindex $columns end]
+  if {[llength $columns] > 0 && $x0 < [lindex $last 2]} {
+    lassign $last column_x0 column_y0 column_x1 column_y1 count
+    set last [list $column_x0 [expr {min($column_y0, $y0)}] [expr {max($column_x1, $x1)}] \
+      [expr {max($column_y1, $y1)}] [incr count]]
+    lset columns end $last
+  } else {
+    lappend columns [list $x0 $y0 $x1 $y1 1]
+  }
+}
+puts "clock_report: [dict size $clock_nets] clock nets of core_clk and hclk, [llength $sram_boxes] SRAMs in [llength $columns] columns"
+set column_names {}
+foreach column $columns {
+  lassign $column x0 y0 x1 y1 count
+  set name [format %c [expr {65 + [llength $column_names]}]]
+  lappend column_names $name
+  puts [format "  column %s  x %.1f to %.1f um, y %.1f to %.1f um, %d SRAMs" $name \
+    [expr {double($x0) / $units}] [expr {double($x1) / $units}] \
+    [expr {double($y0) / $units}] [expr {double($y1) / $units}] $count]
+}
+
+# Wire length of a net in dbu, from its routed path segments or else from its global-route guides.
+# A guide covers whole gcells, and we count it from the centre of its first gcell to the centre of
+# its last, which is its long side less its short side.
+proc net_route_length {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    $paths begin $wire
+    set length 0
+    while {[$paths getNextPath $path]} {
+      set point [$path cget -point]
+      set x [$point getX]
+      set y [$point getY]
+      while {[$paths getNextShape $shape]} {
+        set point [$shape cget -point]
+        incr length [expr {abs([$point getX] - $x) + abs([$point getY] - $y)}]
+        set x [$point getX]
+        set y [$point getY]
+      }
+    }
+    return [list routed $length]
+  }
+  set guides [$net getGuides]
+  if {[llength $guides] > 0} {
+    set length 0
+    foreach guide $guides {
+      set box [$guide getBox]
+      incr length [expr {abs([$box dx] - [$box dy])}]
+    }
+    return [list guides $length]
+  }
+  return {}
+}
+
+# Nets with pins west and east of a column, within its height
+set crossings {}
+foreach net [dict keys $clock_nets] {
+  set xs {}
+  set ys {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set pins_x0 [tcl::mathfunc::min {*}$xs]
+  set pins_x1 [tcl::mathfunc::max {*}$xs]
+  set pins_y0 [tcl::mathfunc::min {*}$ys]
+  set pins_y1 [tcl::mathfunc::max {*}$ys]
+  foreach column $columns name $column_names {
+    lassign $column x0 y0 x1 y1
+    if {$pins_x0 < $x0 && $pins_x1 > $x1 && $pins_y0 <= $y1 && $pins_y1 >= $y0} {
+      set span [expr {$pins_x1 - $pins_x0 + $pins_y1 - $pins_y0}]
+      lappend crossings [list $name [$net getName] $net $span [llength $xs]]
+    }
+  }
+}
+
+# One line a crossing, longest detours first in each column
+set rows {}
+foreach crossing $crossings {
+  lassign $crossing name net_name net span pins
+  set route [net_route_length $net]
+  set ratio [expr {[llength $route] > 0 ? double([lindex $route 1]) / $span : 1e9}]
+  lappend rows [list $name $net_name $route $span $pins $ratio]
+}
+set rows [lsort -index 0 [lsort -real -decreasing -index 5 $rows]]
+set undesigned {}
+set unrouted {}
+set worst ""
+set worst_ratio 0.0
+foreach row $rows {
+  lassign $row name net_name route span pins ratio
+  set designed 0
+  foreach pattern $column_trunks {
+    if {[string match $pattern $net_name]} {
+      set designed 1
+      break
+    }
+  }
+  if {[llength $route] == 0} {
+    set length_text "no route"
+    lappend unrouted $net_name
+  } else {
+    lassign $route source length
+    set length_text [format "%.1f um %s" [expr {double($length) / $units}] $source]
+  }
+  puts [format "  %s  %-60s %-18s %6.1f um span  %3d pins%s" $name $net_name $length_text \
+    [expr {double($span) / $units}] $pins [expr {$designed ? "  designed trunk" : ""}]]
+  if {$designed} {
+    continue
+  }
+  if {$net_name ni $undesigned} {
+    lappend undesigned $net_name
+  }
+  if {[llength $route] > 0 && $ratio > $worst_ratio} {
+    set worst_ratio $ratio
+    set worst [format "%s, %.1f um for %.1f um of span" $net_name \
+      [expr {double($length) / $units}] [expr {double($span) / $units}]]
+  }
+}
+foreach name $column_names {
+  puts "  column $name crossed by [llength [lsearch -all -index 0 $rows $name]] clock nets"
+}
+puts "FIGURE column_crossing_clock_nets_$corner [llength $undesigned]"
+if {[llength $columns] == 0 || [dict size $clock_nets] == 0} {
+  fail "column crossings not measured ([llength $columns] SRAM columns, [dict size $clock_nets] clock nets)"
+}
+if {[llength $unrouted] > 0} {
+  fail "[llength $unrouted] clock nets across an SRAM column have no route: [lrange $unrouted 0 9]"
+}
+if {[llength $undesigned] > 0} {
+  set text "[llength $undesigned] clock nets cross an SRAM column outside the designed trunks"
+  if {$worst ne ""} {
+    append text ", worst $worst"
+  }
+  fail $text
 }
 
 if {[llength $failures] > 0} {
