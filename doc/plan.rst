@@ -292,8 +292,9 @@ M6, up to three times their span, and they set release 1.1's worst clock slew an
 Stacked SRAMs therefore stand 5.28 um apart (a pitch of 38.88 um, the first on the grid that leaves
 5 um), and no row runs between them. Such a crossing has about 110 M4 and 140 M2 tracks besides
 its M6, enough for the busiest row's 190 nets without the M6 over the SRAMs. The column is 3 x 38.88
-+ 33.6 = 150.24 um and stands centred in the core, which leaves 4.32 um below it and 5.28 um above
-it as crossings of the same kind. The script ``flow/scripts/column_demand.tcl`` counts these nets
++ 33.6 = 150.24 um and stands centred in the core, 4.32 um above its bottom edge and 5.28 um below
+its top edge. Rows are cut for half a crossing beyond every SRAM, so the ends keep 2.6 to 2.9 um
+free of cells, about half a gap, with rows beyond that. The script ``flow/scripts/column_demand.tcl`` counts these nets
 on a routed database.
 
 The register slave's north band no longer spans the core over the columns, because the column tops
@@ -312,8 +313,9 @@ the bands are:
 #. SRAM column B (beams 1, 3, 5, 7), orientation R0, pins facing west into the same channel;
 #. the eight ``beam_insert`` and ``lane_out`` units, each beside its lane's pins.
 
-SRAM row k holds beams 2k and 2k+1 and lies across their two stripes, a few micrometres higher
-than them because the column is centred. Write data crosses column A and read data crosses column B.
+SRAM row k holds beams 2k and 2k+1. Because the column is centred in the core and the stripes end
+at the north band, the rows stand 3.8 um (row 3) to 16.8 um (row 0) higher than their stripe
+pairs, and row 0 reaches 16.3 um into the register band. Write data crosses column A and read data crosses column B.
 The channel is sized for the controllers and up to eight hold buffers on each SRAM input.
 
 The bands set the columns' places, and the placer keeps to them only loosely. In clean-19 about half

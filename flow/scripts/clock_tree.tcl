@@ -221,12 +221,42 @@ $mux_input connect $port_buffer_net
 
 estimate_parasitics -placement
 
+# Latest register, before the SRAMs and lanes go back on
+set latest 0
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set latest [expr {max($latest, [arrival [pin_of $clock]])}]
+}
+
+proc hang_sram_clock {beam macro feed x y} {
+  set net [new_clock_buffer "sram_clock_buffer_$beam" BUFx16f_ASAP7_75t_SL $feed $x $y]
+  foreach pin {wclk rclk} {
+    [$macro findITerm $pin] connect $net
+  }
+  estimate_parasitics -placement
+  return [arrival [get_pins "[$macro getName]/wclk"]]
+}
+
+proc remove_clock_buffer {buffer} {
+  set net [[$buffer findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+  }
+  [$buffer findITerm A] disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
 # Each SRAM gets a buffer of its own beside its clock pins, fed from the ancestor of a nearby
 # register's leaf whose arrival plus the buffer's delay comes nearest to the mean arrival of the
 # registers that drive the SRAM's inputs. The buffer, its wire and the pins take about 35 ps. The
-# two pins take
-# 50 fF, so the buffer is the largest of the tree's, and it sits at the pins because a long wire
-# into them broke the clock slew limit.
+# two pins take 50 fF, so the buffer is the largest of the tree's, and it sits at the pins because
+# a long wire into them broke the clock slew limit. The pins count in the skew, so a tap that puts
+# them after the latest register is taken only when no other keeps them within 35 ps of their
+# registers (trial-24 had one SRAM 13 ps after the latest register).
 dict for {sram pins} $sram_clocks {
   set flop [$block findInst [dict get $pins wclk]]
   set sum 0.0
@@ -259,15 +289,11 @@ dict for {sram pins} $sram_clocks {
   if {$candidates eq ""} {
     error "no tree above the register [$flop getName] of $sram"
   }
-  set best ""
-  set best_error 1e9
+  set ranked {}
   foreach {net net_arrival} $candidates {
-    set error [expr {abs($net_arrival + 35.0 - $register_arrival)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
-    }
+    lappend ranked [list [expr {abs($net_arrival + 35.0 - $register_arrival)}] $net]
   }
+  set ranked [lsort -real -index 0 $ranked]
   set macro [$block findInst $sram]
   set macro_box [$macro getBBox]
   set pin_box [[$macro findITerm wclk] getBBox]
@@ -278,11 +304,22 @@ dict for {sram pins} $sram_clocks {
     set x [expr {[$macro_box xMin] - 3000}]
   }
   regexp {\[(\d)\\?\]} $sram -> beam
-  set sram_net [new_clock_buffer "sram_clock_buffer_$beam" BUFx16f_ASAP7_75t_SL $best $x $pin_y]
-  foreach pin {wclk rclk} {
-    [$macro findITerm $pin] connect $sram_net
+  set kept ""
+  foreach choice $ranked {
+    set best [lindex $choice 1]
+    set pin_arrival [hang_sram_clock $beam $macro $best $x $pin_y]
+    if {$pin_arrival <= $latest && abs($pin_arrival - $register_arrival) <= 35.0} {
+      set kept $best
+      break
+    }
+    remove_clock_buffer [$block findInst "sram_clock_buffer_$beam"]
   }
-  puts [format "%s on %s, %d input registers at %.1f ps" $sram [$best getName] $count $register_arrival]
+  if {$kept eq ""} {
+    set best [lindex $ranked 0 1]
+    set pin_arrival [hang_sram_clock $beam $macro $best $x $pin_y]
+  }
+  puts [format "%s on %s at %.1f ps, %d input registers at %.1f ps" $sram [$best getName] $pin_arrival \
+    $count $register_arrival]
 }
 
 # Lane leaves are the earliest sinks. Their target lies 58 ps before the latest register at the
@@ -290,16 +327,9 @@ dict for {sram pins} $sram_clocks {
 # clean-06), so that keeps it within 80 ps. The forwarded clock follows its leaf by about 95 ps,
 # and insertion counts from the input of the core_clk port buffer, so a leaf up to 254 ps after
 # that input keeps the forwarded clock within 350 ps.
-set latest 0
-foreach inst [$block getInsts] {
-  set clock [$inst findITerm CLK]
-  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  set latest [expr {max($latest, [arrival [pin_of $clock]])}]
-}
 set clock_zero [arrival [get_pins core_clk_port_buffer/A]]
-set lane_target [expr {min($clock_zero + 254.0, max(235.0, $latest - 58.0))}]
+set lane_limit [expr {$clock_zero + 254.0}]
+set lane_target [expr {min($lane_limit, max(235.0, $latest - 58.0))}]
 puts [format "latest register %.1f ps, port buffer input %.1f ps, lane leaf target %.1f ps" \
   $latest $clock_zero $lane_target]
 
@@ -379,7 +409,8 @@ foreach {half lanes} {north {0 1 2 3} south {4 5 6 7}} {
 }
 
 # Lanes that came out early get a smaller lane buffer, and a delay buffer ahead of it once the
-# smallest is not late enough. A delay buffer adds about 20 ps, a size step 3 to 6 ps.
+# smallest is not late enough. A delay buffer adds about 20 ps, a size step 3 to 6 ps. No lane may
+# pass the limit that keeps its forwarded clock within 350 ps (trial-24 had two 3 ps over).
 proc lane_arrival {sinks} {
   set sum 0
   foreach sink $sinks {
@@ -400,7 +431,8 @@ dict for {lane sinks} $lane_sinks {
     foreach size $lane_sizes {
       $lane_buffer swapMaster [[ord::get_db] findMaster $size]
       estimate_parasitics -placement
-      set error [expr {abs([lane_arrival $sinks] - $lane_target)}]
+      set arrival [lane_arrival $sinks]
+      set error [expr {abs($arrival - $lane_target) + ($arrival > $lane_limit ? 100.0 : 0.0)}]
       if {$error < $best_error} {
         set best_error $error
         set best_size $size

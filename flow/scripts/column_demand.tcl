@@ -63,6 +63,9 @@ foreach net [$block getNets] {
       set previous ""
       set layer [[$decoder getLayer] getName]
     }
+    if {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set layer [[$decoder getLayer] getName]
+    }
     if {$op ni [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
       continue
     }

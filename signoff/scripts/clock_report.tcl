@@ -16,8 +16,9 @@ set port_register_limit 25.0
 set sram_register_limit 40.0
 set slew_limit 60.0
 
-# Clock nets that may cross an SRAM column
-set column_trunks {clock_trunk_*}
+# Clock nets that may cross an SRAM column: the port buffer's wire to the clock mux, the lanes'
+# feed and any trunk of the flow's own
+set column_trunks {clock_trunk_* core_clk_port_buffer_net lane_clock_*}
 
 set failures {}
 
