@@ -3,7 +3,9 @@ Bowfin-SFA design review
 
 The plan was reviewed before any design work by readers who had only the requirements and the plan.
 They worked concrete cases through it and reported faults that they could show. R1 to R16 come from the
-first review of the plan, and S1 to S6 from a second reading of the fixed plan. Each fault was fixed in
+first review of the plan, and S1 to S6 from a second reading of the fixed plan. F1 to F6 come from a
+reading of release 1.2's floorplan and clock plan against the requirements, on trial-24's and
+trial-26's databases, before its first routed run. Each fault was fixed in
 the plan or the interface specification before the RTL was written, and each has a test or a run that
 shows the fix. Bench runs are named by their ``+test`` argument.
 
@@ -199,3 +201,43 @@ the first core_clk edge that sees ``core_rst_n`` change.
      - minor
      - the plan (Clocks, resets and modes) names these loads and their budgets
      - sign-off setup at SS on these paths in the next full run
+   * - F1
+     - With the new floorplan the latest register came 10 ps later (326.7 ps at the tree's estimate,
+       316.4 in clean-19), so the lane target sat at the insertion limit of 266.1 ps, and the lane
+       buffer's size step put lanes 4 and 7 at 269.1 ps, 352 ps at their ``fwd_clk`` pins
+     - serious
+     - the flow takes no lane buffer size that puts a lane past the limit (``clock_tree.tcl``)
+     - trial-27's tree (every lane at 266.1 ps or less); own clock report, insertion at SS, in clean-22
+   * - F2
+     - SRAM 6's buffer hung one level deeper than the other seven, so its clock pins arrived 12.7 ps
+       after the latest register and set the skew at 85.1 ps (trial-24, global route)
+     - serious
+     - each SRAM's buffer keeps the first tap whose measured pin arrival is no later than the latest
+       register and within 35 ps of the SRAM's input registers
+     - trial-27's tree (SRAM pins 305 to 309 ps against 326.7 ps); own clock report, skew and SRAM
+       offsets, in clean-22
+   * - F3
+     - The own clock report's column-crossing list passed only nets named ``clock_trunk_*``, which the
+       flow never made, so the flow's own port-buffer wire and lane feed failed it with any tree
+     - serious
+     - those nets are listed as designed; the tree builder's own crossing nets still fail the report
+       and stand in the pending list
+     - own clock report in clean-22
+   * - F4
+     - The plan said each SRAM row lies across its beams' stripes, but the rows stand 3.8 to 16.8 um
+       above their stripe pairs and row 0 reaches 16.3 um into the register band
+     - minor
+     - the plan (Floorplan) states the offsets, and the pins stay in their stripes
+     - sign-off setup at SS on the west inputs and lane timing in clean-22
+   * - F5
+     - The plan called the column's ends crossings like those between SRAMs, but rows still run over
+       the column at both ends and leave only 2.7 and 2.9 um free of cells
+     - minor
+     - the plan (Floorplan) states what the ends keep, and the floorplan check holds the three gaps
+     - floorplan check (fails on clean-19's 0.96 um gaps)
+   * - F6
+     - ``column_demand.tcl`` read a wire's layer only at the start of a path, so a segment after a via
+       was counted on the layer below
+     - minor
+     - the script follows each via
+     - ``make column-demand`` on clean-22

@@ -321,10 +321,10 @@ The channel is sized for the controllers and up to eight hold buffers on each SR
 The bands set the columns' places, and the placer keeps to them only loosely. In clean-19 about half
 of each even beam's frame queue stood west of column A, since the channel also held the odd beams'
 input stages. We tried holding every unit in its band with placement regions on the new columns
-(trial-21). Every register then stood in its band, but column A carried about 2,150 nets instead of
-1,140, because the interface from an input stage to its queue is about 200 signals a beam, and the
-clock tree came out far worse at global route (a clock slew of 167 ps at TT against 78 ps in
-clean-19). With the crossings alone and the placer left free (trial-24) the slew was 54 ps. The flow
+(trial-21). Every register then stood in its band, but column A carried 2,114 nets instead of 849,
+because the interface from an input stage to its queue is about 200 signals a beam, and the clock
+tree came out far worse at global route (a clock slew of 167 ps at TT against 78 ps in clean-19).
+With the crossings alone and the placer left free (trial-24) the slew was 54 ps. The flow
 therefore holds the columns, crossings and keep-outs, and the floorplan check reports for each unit
 how many of its registers stand outside its band.
 

@@ -21,10 +21,14 @@ set_false_path -to [get_ports {lane_data[*] lane_valid[*] lane_sfm[*]}]
 set test_enable [get_ports scan_en]
 unset_case_analysis $test_enable
 
+# Each hold buffer must leave 15 ps of setup at this estimate. Without that, the west inputs into
+# the readies and descriptor port registers took two hold cells each, and their setup fell from
+# +15.5 ps after the setup repair to -1.2 ps routed (trial-27). The routed hold ECO fixes what
+# this repair leaves.
 estimate_parasitics -placement
 report_worst_slack -min
 set hold_margin 10
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 35 -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin 15 -max_buffer_percent 35 -verbose
 set_case_analysis 0 $test_enable
 
 # Hold buffers can land far from some of their loads

@@ -102,6 +102,17 @@ proc flip {group} {
   }
 }
 
+# The forwarded clocks must reach their pins within 350 ps of the core_clk port buffer's input. A
+# choice that centres a lane but takes its clock past the cap is not taken, and a lane that no
+# choice brings under it takes its earliest clock. The cap keeps 4 ps for the sign-off extraction.
+proc forwarded_arrival {lane} {
+  sta::delays_invalid
+  set pin [sta::find_pin [format {fwd_clk[%d]} $lane]]
+  set zero [get_pins core_clk_port_buffer/A]
+  return [expr {([get_property $pin arrival_max_rise] - [get_property $zero arrival_max_rise])}]
+}
+set forwarded_cap 346.0
+
 for {set lane 0} {$lane < 8} {incr lane} {
   set groups {}
   foreach inst [clock_path_cells $lane] {
@@ -113,33 +124,49 @@ for {set lane 0} {$lane < 8} {incr lane} {
     }
   }
   lassign [lane_slacks $lane] setup hold
-  puts [format "lane %d before: setup %.1f ps, hold %.1f ps, %d choices" $lane $setup $hold [llength $groups]]
+  set forwarded [forwarded_arrival $lane]
+  puts [format "lane %d before: setup %.1f ps, hold %.1f ps, forwarded clock %.1f ps, %d choices" $lane \
+    $setup $hold $forwarded [llength $groups]]
 
   set setup_moves {}
   set hold_moves {}
+  set forwarded_moves {}
   foreach group $groups {
     flip $group
     lassign [lane_slacks $lane] flipped_setup flipped_hold
+    set flipped_forwarded [forwarded_arrival $lane]
     flip $group
     lappend setup_moves [expr {$flipped_setup - $setup}]
     lappend hold_moves [expr {$flipped_hold - $hold}]
+    lappend forwarded_moves [expr {$flipped_forwarded - $forwarded}]
   }
 
-  set best_choice 0
-  set best_score [expr {min($setup, $hold)}]
-  for {set choice 1} {$choice < (1 << [llength $groups])} {incr choice} {
+  set best_choice ""
+  set best_score -1e9
+  set earliest_choice 0
+  set earliest $forwarded
+  for {set choice 0} {$choice < (1 << [llength $groups])} {incr choice} {
     set predicted_setup $setup
     set predicted_hold $hold
+    set predicted_forwarded $forwarded
     for {set bit 0} {$bit < [llength $groups]} {incr bit} {
       if {($choice >> $bit) & 1} {
         set predicted_setup [expr {$predicted_setup + [lindex $setup_moves $bit]}]
         set predicted_hold [expr {$predicted_hold + [lindex $hold_moves $bit]}]
+        set predicted_forwarded [expr {$predicted_forwarded + [lindex $forwarded_moves $bit]}]
       }
     }
-    if {min($predicted_setup, $predicted_hold) > $best_score} {
+    if {$predicted_forwarded < $earliest} {
+      set earliest $predicted_forwarded
+      set earliest_choice $choice
+    }
+    if {$predicted_forwarded <= $forwarded_cap && min($predicted_setup, $predicted_hold) > $best_score} {
       set best_score [expr {min($predicted_setup, $predicted_hold)}]
       set best_choice $choice
     }
+  }
+  if {$best_choice eq ""} {
+    set best_choice $earliest_choice
   }
   set bit 0
   foreach group $groups {
@@ -149,7 +176,8 @@ for {set lane 0} {$lane < 8} {incr lane} {
     incr bit
   }
   lassign [lane_slacks $lane] setup hold
-  puts [format "lane %d after: setup %.1f ps, hold %.1f ps (predicted %.1f)" $lane $setup $hold $best_score]
+  puts [format "lane %d after: setup %.1f ps, hold %.1f ps (predicted %.1f), forwarded clock %.1f ps" \
+    $lane $setup $hold $best_score [forwarded_arrival $lane]]
 }
 
 set final $build/final
