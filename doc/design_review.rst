@@ -206,8 +206,11 @@ the first core_clk edge that sees ``core_rst_n`` change.
        316.4 in clean-19), so the lane target sat at the insertion limit of 266.1 ps, and the lane
        buffer's size step put lanes 4 and 7 at 269.1 ps, 352 ps at their ``fwd_clk`` pins
      - serious
-     - the flow takes no lane buffer size that puts a lane past the limit (``clock_tree.tcl``)
-     - trial-27's tree (every lane at 266.1 ps or less); own clock report, insertion at SS, in clean-22
+     - the flow takes no lane buffer size that puts a lane past the limit (``clock_tree.tcl``), and
+       the lane trim after routing takes no flavour choice that puts a forwarded clock past 346 ps
+       (``lane_trim.tcl``); lanes 4 and 7 still reach 267.7 ps at the tree, with no smaller buffer
+     - trial-27 routed: 352.0 ps before the trim's cap, 346.7 ps with it; own clock report, insertion
+       at SS, in clean-23
    * - F2
      - SRAM 6's buffer hung one level deeper than the other seven, so its clock pins arrived 12.7 ps
        after the latest register and set the skew at 85.1 ps (trial-24, global route)
@@ -215,20 +218,20 @@ the first core_clk edge that sees ``core_rst_n`` change.
      - each SRAM's buffer keeps the first tap whose measured pin arrival is no later than the latest
        register and within 35 ps of the SRAM's input registers
      - trial-27's tree (SRAM pins 305 to 309 ps against 326.7 ps); own clock report, skew and SRAM
-       offsets, in clean-22
+       offsets, in clean-23
    * - F3
      - The own clock report's column-crossing list passed only nets named ``clock_trunk_*``, which the
        flow never made, so the flow's own port-buffer wire and lane feed failed it with any tree
      - serious
      - those nets are listed as designed; the tree builder's own crossing nets still fail the report
        and stand in the pending list
-     - own clock report in clean-22
+     - own clock report in clean-23
    * - F4
      - The plan said each SRAM row lies across its beams' stripes, but the rows stand 3.8 to 16.8 um
        above their stripe pairs and row 0 reaches 16.3 um into the register band
      - minor
      - the plan (Floorplan) states the offsets, and the pins stay in their stripes
-     - sign-off setup at SS on the west inputs and lane timing in clean-22
+     - sign-off setup at SS on the west inputs and lane timing in clean-23
    * - F5
      - The plan called the column's ends crossings like those between SRAMs, but rows still run over
        the column at both ends and leave only 2.7 and 2.9 um free of cells
@@ -240,4 +243,4 @@ the first core_clk edge that sees ``core_rst_n`` change.
        was counted on the layer below
      - minor
      - the script follows each via
-     - ``make column-demand`` on clean-22
+     - ``make column-demand`` on clean-23

@@ -360,8 +360,8 @@ the 60 um to it. Insertion delay counts from the buffer's input, and the 350 ps 
 core_clk sink and at the ``fwd_clk`` pins. A lane's
 forwarded clock leaves its lane's leaf through a clock buffer and then the same kind of output buffer
 as the data, so that its path repeats the data's clock to output. Lane leaves are therefore the
-earliest sinks (about 235 ps at SS in clean-19), so that the forwarded clocks reach their pins within 350 ps,
-and every other sink stays within 80 ps of them. Every other port register (west inputs and readies,
+earliest sinks (about 255 ps at SS from the port buffer's input in trial-28), so that the forwarded
+clocks reach their pins within 350 ps, and every other sink stays within 80 ps of them. Every other port register (west inputs and readies,
 anchor) stays within 25 ps of the mean arrival, on leaves of equal depth. SRAM clock pins stay within
 40 ps of their staging and pointer registers, so that hold repair at the SRAM inputs stays small. The
 tree uses LVT or SLVT buffers on M5 to M7. hclk has its own small tree in the north band.
@@ -373,9 +373,12 @@ built and go back on afterwards:
   buffers hang on two trunk buffers, one for the northern and one for the southern four lanes, which
   branch off the chain of single buffers between the clock mux and the register tree's root, with two
   repeaters on the 90 um between that chain and each trunk. The lane registers are aimed 58 ps before
-  the latest register at the placement estimate, and each lane buffer is sized (BUFx16f down to
-  BUFx6f) to meet that. Routed, the skew comes out a few picoseconds above the estimate's difference,
-  and the forwarded clocks stay about 16 ps inside the insertion limit (clean-19). One leaf a lane removes the
+  the latest register at the placement estimate, but no later than 254 ps after the port buffer's
+  input, and each lane buffer is sized (BUFx16f down to BUFx6f) to meet that without passing the
+  second figure. With the crossings the register tree's latest sink moved 10 ps later, so the second
+  figure now sets the lanes, and routed, the forwarded clocks followed their leaves by up to 98 ps.
+  The lane trim after routing therefore keeps every forwarded clock at 346 ps or less where a
+  flavour choice allows it, and otherwise takes the earliest (lane 0 at 346.8 ps in trial-28). One leaf a lane removes the
   spread between the lane's registers (12 ps in route-03, where they sat on five leaves).
 * Each SRAM gets a buffer beside its clock pins, fed from the ancestor of a nearby register's leaf
   whose arrival, plus about 35 ps for the buffer and the pins, comes nearest to the mean arrival of
@@ -433,6 +436,17 @@ Budgets
        below the shared leaf
    * - cell flavours
      - SLVT at most 28% of cells, LVT unrestricted
+
+The specification gives the west inputs no minimum input delay, so the constraints set it to 0,
+counted like the maximum from the mean register arrival. Hold then compares the mean's early arrival with the capturing register's late
+one, and OCV over the whole tree puts about 47 ps between them at SS and 28 ps at FF, plus the 8 ps
+of uncertainty. A port-to-register path is about 25 ps at FF, so most west inputs need one hold cell,
+which FF asks for (455 of them in clean-19). At SS such a cell takes about 80 ps of the 301 ps. The
+hold repair after the tree therefore leaves each path 15 ps of setup, and the global-route repair
+leaves the inputs alone, because it counted their budgets from a register picked before the routes
+existed and put 133 more hold cells on west inputs in clean-19 that the extracted design did not need.
+The routed hold ECO, which reads the constraints after extraction as sign-off does, fixes what is
+left.
 
 Size
 ----

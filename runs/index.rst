@@ -200,13 +200,112 @@ standard cells without tap and end cells.
      - not removed
      - n/a
      - prefetch buffers in regions on the read side
+   * - ``trial-21``
+     - global route, from clean-19's netlist
+     - -138.7 (global route)
+     - n/a
+     - n/a
+     - n/a
+     - 0 (36 extra iterations)
+     - n/a
+     - SRAM crossings, every unit held in its band by placement regions
+   * - ``trial-22``
+     - detailed placement, stopped
+     - -236.9 (placement)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - crossings, west band with the port registers only
+   * - ``trial-23``
+     - clock tree, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - trial-21 with a trunk for each side of the columns (latest register 48 ps later)
+   * - ``trial-24``
+     - global route
+     - -12.0 (global route)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - crossings, placer free
+   * - ``trial-25``
+     - global route, from clean-19's 3_4
+     - +19.8 (global route)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - release 1.1's floorplan with copied clock gates
+   * - ``trial-26``
+     - global route, from trial-24's 3_4
+     - -8.0 (global route)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - crossings and copied clock gates
+   * - ``trial-27``
+     - GDS, from trial-26's 3_4
+     - -1.2 (flow's extraction)
+     - n/a
+     - n/a
+     - +5.1 (SS), +5.2 (FF), flow
+     - 0
+     - n/a
+     - SRAM taps and lane limit of design review F1 and F2
+   * - ``trial-28``
+     - GDS and sign-off command, from trial-27's 4_3
+     - +10.3
+     - +10.3 (lane trim)
+     - 0
+     - +13.0 (SS), +5.9 (FF); +0.9 (shift)
+     - 0
+     - 0
+     - hold repair after the tree keeps 15 ps of setup; lane trim capped
+   * - ``trial-29``
+     - clock tree, from trial-28's 3_4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - outlying port registers moved to nearby leaves; not kept
+   * - ``clean-23``
+     - make signoff from a clean checkout of b972463: release 1.2
+     - +10.3
+     - +10.3 (lane trim)
+     - 0
+     - +13.0 (SS), +5.9 (FF); +0.9 (shift)
+     - 0
+     - 0
+     - 56,610 / 64.1% utilization
+   * - ``clean-22``
+     - stopped at detailed routing
+     - -8.0 (global route)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - clean checkout of 6b12168; its global route equalled trial-27's, so it was stopped for clean-23
 
 Records: ``trial-01-02.rst``, ``route-03.rst``, ``route-04.rst``, ``route-05.rst``, ``clean-06.rst``,
 ``clean-08.rst``, ``trial-09-10.rst``, ``clean-12.rst``, ``trial-13-15.rst``, ``clean-16.rst``,
-``trial-17-20.rst``, ``clean-19.rst``. Trial-09 and trial-10 stopped at global route, where both
-corners are loaded, so their lane and hold figures are estimates. The slack figures of route-03, clean-06, clean-08, trial-13, trial-14, clean-16, clean-19 and clean-21 are the sign-off command's,
+``trial-17-20.rst``, ``clean-19.rst``, ``trial-21-29.rst``, ``clean-23.rst``. Trial-09 and trial-10 stopped at global route, where both
+corners are loaded, so their lane and hold figures are estimates. The slack figures of route-03, clean-06, clean-08, trial-13, trial-14, clean-16, clean-19, clean-21, trial-28 and clean-23 are the sign-off command's,
 on parasitics extracted from the routed layout. Route-04's and route-05's come from the flow's own
 clock report on the same kind of parasitics, since the sign-off command did not run on them (only
 its ``ir`` check on route-04). Clean-07 was stopped at the clock tree stage and decided nothing.
-``signoff.csv`` holds the figures that the sign-off command recorded from clean-19's build, in a
-second run once clean-19's views were committed, and clean-21 matched them (``clean-19.rst``).
+``signoff.csv`` holds the figures that the sign-off command recorded from clean-23's build, in a
+second run once clean-23's views were committed (``clean-23.rst``).

@@ -1,4 +1,4 @@
-Trials 21 to 27: SRAM columns with crossings
+Trials 21 to 29: SRAM columns with crossings
 ============================================
 
 Release 1.1 (clean-19) misses the clock-pin slew at TT and the core_clk skew. Its records trace both
@@ -106,21 +106,83 @@ slack is the stage's own report at SS.
 
 The crossings do most of the work: clean-19's floorplan with copied gates (trial-25) gains a little,
 while the crossings alone (trial-24) take every clock pin under 60 ps. The gate copies and the SRAM
-taps then take the spread at SS from 85.1 to 71.9 ps. Trial-26 and trial-27 set the flow of release
-1.2, whose clean build is clean-22.
+taps then take the spread at SS from 85.1 to 71.9 ps.
 
-Two figures of trial-27 need watching once routed. The forwarded clocks read 347.6 to 367.1 ps at SS
-here, because the lanes sit at the insertion limit that the later register tree forces (design
-review F1). Routed, clean-19's forwarded clocks followed their lane leaves by 88 ps, against about
-100 ps at this estimate. The worst core_clk setup paths are west inputs into the descriptor and
-symbol readies (``desc_ready``, ``in_ready``) and the descriptor port registers, at -8.0 ps. Each
-carries the two hold cells that the repair after the tree gives the input ports.
+Routed
+------
 
-The global-route hold repair no longer touches the input ports, whose budgets it counted from a
-register picked before the routes exist. In clean-19 that repair put 133 hold cells on west inputs,
-which the extracted design did not need. A rerun of that stage from clean-19's database with the
-change added none there and raised the worst west setup at the placement estimate from -8.7 to
-+14.8 ps. That rerun was not routed.
+Trial-27 went on to GDS, and trial-28 took trial-27's database after the tree's repair (4_3) with the
+hold repair after the tree keeping 15 ps of setup. Trial-28 then had the lane trim's cap on the
+forwarded clocks and ran the whole sign-off command and the own scripts. Figures at SS unless
+stated, own clock report from its own extraction, setup and hold from the sign-off command (trial-28)
+or the flow's extraction (trial-27):
 
-Not run on these trials: detailed routing (except trial-27, recorded in clean-22's record), the
-sign-off command and the views.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean-19 (release 1.1)
+     - trial-27
+     - trial-28
+   * - setup, func
+     - +10.0 ps
+     - -1.2 ps (``g_beam[0].u_input.desc_ready``)
+     - +10.3 ps, +18.8 ps at FF
+   * - hold, func and shift
+     - +11.6 / +2.1 ps (SS / FF), shift +5.0 / +2.1 ps
+     - +5.1 / +5.2 ps (flow)
+     - +13.0 / +5.9 ps, shift +0.9 / +2.7 ps
+   * - hold cells after the functional hold repair after the tree
+     - 2,067
+     - 2,236
+     - 2,235
+   * - clock-pin slew at TT (own, func)
+     - 62.7 ps, 6 pins over 60 ps
+     - 37.0 ps
+     - 37.1 ps (sign-off command 28.5 ps)
+   * - core_clk skew
+     - 90.4 ps
+     - 70.8 ps
+     - 70.8 ps, 46.4 ps at FF
+   * - insertion, sinks and forwarded clocks
+     - 334.2 ps
+     - 352.0 ps (``fwd_clk[3]``)
+     - 346.8 ps
+   * - port registers against the mean
+     - 17.3 ps
+     - 25.5 ps
+     - 25.6 ps, 19.8 ps at FF
+   * - SRAM clock pins against their registers
+     - 32.8 ps
+     - 39.2 ps
+     - 39.2 ps
+   * - clock nets across a column, not designed
+     - 167
+     - 55
+     - 55
+   * - IR drop
+     - 2.15%
+     - not run
+     - 2.03%
+
+In trial-27 the worst setup paths were west inputs into the readies, each behind two hold cells from
+the repair after the tree, and the forwarded clock of lane 3 passed 350 ps by 2 ps. Trial-28's hold
+repair inserted as many hold cells as trial-27's but kept them off the paths that had less than 15 ps
+of setup, and the routed hold ECO then needed one more. (The commit that made this change counted
+382 against 795, which are the repair's last pass only.)
+The lane trim's cap put every forwarded clock at 346.7 ps or less, and the lanes kept 10.5 to 13.7 ps
+of setup and hold at their pins. In trial-28 the sign-off command passed every check except
+``rebuilt`` (the committed views are release 1.1's) and ``clocks``, which failed only because the
+pending row for the TT clock slew no longer had a failure under it.
+
+Two own figures miss. Two port registers of beam 7 (``desc_port_valid`` and ``desc_ready``) stand on
+one leaf in the channel, 56 um from their pins, 25.6 ps after the mean. At the tree's placement
+estimate they were 14.0 ps after it. Trial-29 moved every ungated port register more than 10 ps from
+the mean at that estimate to a nearby leaf nearer the mean (17 moves), but not these two, and it
+was not routed or kept. A first version also moved the clock gates of port register groups and wrecked
+hold (-372.5 ps against -298.4 ps at that estimate), because that estimate does not carry a gate's
+delay to its registers. The tree builder's own leaves still cross the columns in 55 places, the worst
+with 31.5 um of wire for 16.3 um of span, where the own report allows only the flow's trunks.
+
+Not run on these trials: the sign-off command and the views except on trial-28, and the own scripts
+except the clock report on trial-27 and all of them on trial-28.

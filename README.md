@@ -7,42 +7,42 @@ phase. One capacity-unit counter drives all beams, and each beam fits its frames
 or fills with dummy capacity units. It is one flat block in ASAP7 with eight 128x64 two-port SRAMs,
 running at 1.0625 GHz (941 ps) and carrying one symbol per beam per cycle, 8.5 Gsym/s in all.
 
-<img src="runs/clean-19-final.png" width="280" alt="final placement, clean-19: registers by unit (input blue, queue green, insertion and lanes orange, scheduler red, AHB registers purple), SRAMs black">
+<img src="runs/clean-23-final.png" width="280" alt="final placement, clean-23: registers by unit (input blue, queue green, insertion and lanes orange, scheduler red, AHB registers purple), SRAMs black with the crossings between them">
 
-**Release 1.1 holds the flow of commit aa016e6, run clean-19, and it is not signed off.** `make
-signoff` from a clean checkout of aa016e6 went from synthesis to GDS, the hand-off views, every
-check of the sign-off command in both modes (the decks, LVS, equivalence, gate-level simulation,
-bench, coverage and mutants included) and the project's own scripts. The committed views, lane
-table, pending list and recorded figures come from that build. Run clean-21, `make signoff` from a
-clean checkout of 97b3a7e, which holds them, rebuilt the same layout and gave SIGNOFF OPEN: 28
-checks pass, the rebuilt views and recorded figures included, and all that fails is the
-clock-pin slew at TT, 60.2 ps against 60 ps on two flops of one gated branch, which stands in
-`signoff/pending`. The own clock report also
-misses core_clk skew, 90.4 ps against 80 ps at SS, and clock-pin slew, up to 62.7 ps at four other
-clock-tree pins. All of them lie behind clock nets that cross the western SRAM column (see Open
-items). `signoff run --release` was not run, since the design is not signed off. The RTL is frozen
-(see the plan, RTL freeze). Release 1.0 (commit 78d3b7a, run clean-16) differs in its flow only by
-the core_clk port buffer.
+**Release 1.2 holds the flow of commit b972463, run clean-23, and it is not signed off.** `make
+signoff` from a clean checkout of b972463 went from synthesis to GDS, the hand-off views, every
+check of the sign-off command in both modes and the project's own scripts. Release 1.2 stands the
+SRAMs of each column 5.28 um apart, where M2 and M4 cross the column, and copies every clock gate
+whose registers stand on both sides of a column (see the plan, Floorplan and Clock tree). That
+brought the clock-pin slew, core_clk skew and setup within their targets. The committed views,
+lane table, pending list and recorded figures come from clean-23's build. In a second run of the
+sign-off command on that build, with those files committed, it gave SIGNOFF PASS. Two of the own
+clock report's rules still miss: two port registers stand 25.6 ps from the mean against 25 ps, and
+55 clock nets of the tree builder's own cross an SRAM column, where only the flow's trunks may (see
+Open items). These stand in `signoff/pending`, so the release is not signed off, and `signoff run
+--release` was not run. The layout has not yet been rebuilt from a clean checkout of the commit
+that holds the views. The RTL is frozen (see the plan, RTL freeze). Release 1.1 (commit aa016e6,
+run clean-19) and release 1.0 (commit 78d3b7a, run clean-16) build from their commits.
 
 | target (SS, 0.63 V, 100 C, with OCV) | specification | measured | run |
 |---|---|---|---|
-| core_clk period, setup | 941 ps, 28 ps uncertainty | +10.0 ps at SS, +19.2 ps at FF, both modes | clean-19 |
-| hold, SS and FF | 8 ps uncertainty | +11.6 ps at SS, +2.1 ps at FF; shift mode +5.0 ps at SS, +2.1 ps at FF | clean-19 |
-| core_clk skew | 80 ps | 90.4 ps at SS, missed; 69.2 ps at FF (own script) | clean-19 |
-| insertion delay, sinks and fwd_clk pins | 350 ps | 334.2 ps at SS, 219.9 ps at FF, from the core_clk port buffer's input (own script) | clean-19 |
-| lane data to its forwarded clock | within 35 ps at SS and FF | every lane within 18.4 ps at SS and 10.8 ps at FF (`views/lane_timing.csv`) | clean-19 |
-| lane-to-lane forwarded clocks | 150 ps | 3.1 ps at SS | clean-19 |
-| port registers against their mean | 25 ps | 17.3 ps at SS | clean-19 |
-| SRAM clock pins against their input registers | 40 ps | 32.8 ps at SS | clean-19 |
-| clock-pin slew at TT | 60 ps | 60.2 ps at 2 flops (sign-off command), 62.7 ps at most on 6 clock-tree pins (own script), missed | clean-19 |
-| signal slew | 320 ps | 273 ps | clean-19 |
-| SLVT share of cells | 28% or less | 13.9% | clean-19 |
-| outline, utilization | 1.4 to 1, 52% at start; die area goal 19,510 um2 or less | core 114.48 x 159.84 um (1.40), die 118.80 x 164.16 um = 19,502 um2; 63.9% final | clean-19 |
-| placed cells | about 49,000 | 49,940 after synthesis, 56,512 final with 2,543 hold cells | clean-19 |
-| signal routing | M1 to M7 | M2 to M7, no overflow, no violation after routing | clean-19 |
-| static IR drop | 2.5% per rail | 2.15% VDD, 1.57% VSS (3.5 mW a SRAM, an estimate) | clean-19 |
+| core_clk period, setup | 941 ps, 28 ps uncertainty | +10.3 ps at SS, +18.8 ps at FF, both modes | clean-23 |
+| hold, SS and FF | 8 ps uncertainty | +13.0 ps at SS, +5.9 ps at FF; shift mode +0.9 ps at SS, +2.7 ps at FF | clean-23 |
+| core_clk skew | 80 ps | 70.8 ps at SS, 46.4 ps at FF (own script) | clean-23 |
+| insertion delay, sinks and fwd_clk pins | 350 ps | 346.8 ps at SS, 221.9 ps at FF, from the core_clk port buffer's input (own script) | clean-23 |
+| lane data to its forwarded clock | within 35 ps at SS and FF | every lane within 19.7 ps at SS and 13.0 ps at FF (`views/lane_timing.csv`) | clean-23 |
+| lane-to-lane forwarded clocks | 150 ps | 3.1 ps at SS | clean-23 |
+| port registers against their mean | 25 ps | 25.6 ps at SS on 2 registers, missed; 19.8 ps at FF | clean-23 |
+| SRAM clock pins against their input registers | 40 ps | 39.2 ps at SS | clean-23 |
+| clock-pin slew at TT | 60 ps | 28.5 ps (sign-off command), 37.1 ps at most on every clock-tree pin (own script) | clean-23 |
+| signal slew | 320 ps | 289 ps | clean-23 |
+| SLVT share of cells | 28% or less | 14.1% | clean-23 |
+| outline, utilization | 1.4 to 1, 52% at start; die area goal 19,510 um2 or less | core 114.48 x 159.84 um (1.40), die 118.80 x 164.16 um = 19,502 um2; 64.1% final | clean-23 |
+| placed cells | about 49,000 | 49,940 after synthesis, 56,610 final | clean-23 |
+| signal routing | M1 to M7 | M2 to M7, no overflow, no violation after routing | clean-23 |
+| static IR drop | 2.5% per rail | 2.03% (3.5 mW a SRAM, an estimate) | clean-23 |
 | throughput | 8 lane symbols a cycle, 100% payload fill | 8.0 and 100 | bench `workload` |
-| mutants | (sign-off bar 85%) | 93.3% by the bench alone, 96.7% with the SRAM access bench; one survivor | clean-19 |
+| mutants | (sign-off bar 85%) | 96.7% (sign-off command); one survivor | clean-23 |
 
 Figures that involve the SRAMs rest on their typical-only Liberty view and are estimates. The run
 records are in `runs/` (`index.rst` is the table of runs); the integration notes are in
@@ -81,6 +81,8 @@ and may be a link to a cache folder.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | the sign-off command's early run on the placed database |
 | `make gds` | the rest of the flow: scan chains, clock trees, repairs, routing, the hold repair on the routed database, fill, GDS under `build/flow/final/` |
+| `make global-route-clock` | clock-pin slew and register arrivals at TT and SS from the global routes, for judging a change before detailed routing |
+| `make column-demand` | counts the routed nets across each SRAM column, over each SRAM, through the crossings and round the ends |
 | `make hold-census` | counts the hold buffers by the endpoint class that they protect |
 | `make views` | the hand-off views from the final database under `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode |
 | `make views-update` | copies the built LEF and Liberty into `views/` |
@@ -95,8 +97,8 @@ figure that missed, and each was seen to fail once on a bad input:
 
 | script | holds | seen to fail on |
 |---|---|---|
-| `flow/check_floorplan.tcl` | on the placed design: utilization 50 to 70%, die area at most 19,510 um2, core aspect about 1.4, SRAM places, orientations and keep-outs, pin sides and order, scan flops and chains, routing layers | clean-08's placed database: `MISS die area` at 20,015 um2 |
-| `signoff/scripts/clock_report.tcl` | insertion 350 ps, skew 80 ps, lane-to-lane 150 ps, port registers 25 ps, SRAM clock pins 40 ps, clock-pin slew 60 ps at TT | trial-13's final database: skew 88.1 ps, slew 66.5 ps |
+| `flow/check_floorplan.tcl` | on the placed design: utilization 50 to 70%, die area at most 19,510 um2, core aspect about 1.4, SRAM places, orientations and keep-outs, crossings of at least 5 um with no rows between stacked SRAMs, pin sides and order, scan flops and chains, routing layers; it also reports each unit's registers outside its band and the nets across each column | clean-08's placed database: `MISS die area` at 20,015 um2; clean-19's: six crossings of 0.96 um |
+| `signoff/scripts/clock_report.tcl` | insertion 350 ps, skew 80 ps, lane-to-lane 150 ps, port registers 25 ps, SRAM clock pins 40 ps, clock-pin slew 60 ps at TT, no clock net across an SRAM column but the flow's own trunks (listed with wire length against span) | trial-13's final database: skew 88.1 ps, slew 66.5 ps; clean-19's: 167 clock nets across a column |
 | `signoff/scripts/lane_table.tcl` | every lane within +-35 ps of its forwarded clock at SS and FF; writes `views/lane_timing.csv` | trial-13's parasitics with `lane_data[0]`'s port net capacitance multiplied by 40: lane 0 at +40.1 ps at SS |
 | `signoff/scripts/cell_mix.tcl` | SLVT share at most 28% | trial-13's database with every LVT cell swapped to SLVT: 100% |
 | `signoff/scripts/scan_shift.sh` | a pattern shifted through every chain of the routed netlist | trial-13's database with one flop's SE tied low: 176 of 4,441 bits wrong |
@@ -108,15 +110,18 @@ The bad inputs were made by hand from the named databases and files and are not 
 
 ## Open items
 
-- Clock slew and skew (pending). Clock nets that cross an SRAM column run round the column's end,
-  because over the SRAMs only M6 runs across and the western SRAMs' write data take 94% of it. A
-  leaf net of beam 4's prefetch buffer 3 takes 85 um of wire for 29 um of span, which leaves 60.2 ps
-  of slew at TT on two of its flops, and the own report finds 61.5 to 62.7 ps at four more clock-tree
-  pins behind such nets. The latest registers, beam 0's prefetch buffers, sit behind them too, and
-  the skew is 90.4 ps at SS against 80 ps. Four attempts were each worse (`runs/trial-13-15.rst`,
-  `runs/trial-17-20.rst`): clock nets at double width and spacing, the tree's buffers moved to their
-  loads' side, clock nets on M4 as well, and region constraints that hold the prefetch buffers on
-  the read side. Feeding the western gated trees round the column's northern end was not tried.
+- Port registers (pending). Two port registers of beam 7 (`desc_port_valid` and `desc_ready`) stand
+  25.6 ps after the mean register arrival at SS against 25 ps. The free placement left them in the
+  channel, 56 um from their pins, on a leaf that reads 11.6 ps later routed than at the tree's
+  placement estimate, where the flow sees them 14 ps from the mean. A step that moves outlying port
+  registers to a nearby leaf at the tree stage did not reach them (trial-29) and is not in the flow.
+- Clock nets across the SRAM columns (pending). The own clock report allows only the flow's own
+  trunks across a column, and 55 nets of the tree builder cross one, the worst with 31.5 um of wire
+  for 16.3 um of span, because the builder clusters sinks on both sides of a column into one leaf.
+  Clean-19 had 167, the worst with 98.6 um for 32.9 um. Building each side's tree below a trunk of
+  its own made the latest register 48 ps later (trial-23). Slew and skew meet their targets with
+  these nets. Holding every unit in its band with placement regions was worse in every clock figure
+  and doubled the nets across column A (trial-21), so the placer stays free (`runs/trial-21-29.rst`).
 - One mutant survives the sign-off command's mutant check: beam 4's take-upper condition
   (`slot_data & playing_symbols & ~ended`) stuck at 1. It differs in one slot only, the first header
   slot after an early anchor that cuts a frame after an odd number of its slots. The frame queue
