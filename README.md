@@ -21,8 +21,9 @@ clock report's rules still miss: two port registers stand 25.6 ps from the mean 
 55 clock nets of the tree builder's own cross an SRAM column, where only the flow's trunks may (see
 Open items). These stand in `signoff/pending`, so the release is not signed off, and `signoff run
 --release` was not run. The layout has not yet been rebuilt from a clean checkout of the commit
-that holds the views. The RTL is frozen (see the plan, RTL freeze). Release 1.1 (commit aa016e6,
-run clean-19) and release 1.0 (commit 78d3b7a, run clean-16) build from their commits.
+that holds the views. The RTL is frozen (see the plan, RTL freeze). Release 1.1 (the flow of commit
+aa016e6, its files in 97b3a7e, runs clean-19 and clean-21) and release 1.0 (commit 78d3b7a, run
+clean-16) build from their commits.
 
 | target (SS, 0.63 V, 100 C, with OCV) | specification | measured | run |
 |---|---|---|---|
