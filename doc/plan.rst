@@ -380,33 +380,67 @@ built and go back on afterwards:
   The lane trim after routing therefore keeps every forwarded clock at 346 ps or less where a
   flavour choice allows it, and otherwise takes the earliest (lane 0 at 346.8 ps in trial-28). One leaf a lane removes the
   spread between the lane's registers (12 ps in route-03, where they sat on five leaves).
-* Each SRAM gets a buffer beside its clock pins, fed from the ancestor of a nearby register's leaf
-  whose arrival, plus about 35 ps for the buffer and the pins, comes nearest to the mean arrival of
-  the registers that drive the SRAM's inputs. In route-03 the buffer stood 34 um from the pins and
-  the slew at the pins was 97 ps at TT.
+* Each SRAM gets a buffer beside its clock pins, on the side that the pins face. It is fed from an
+  ungated net of the register tree within 40 um whose driver's arrival, plus about 35 ps for the
+  buffer and the pins, comes nearest to the middle of the arrivals of the registers that drive the
+  SRAM's inputs, and whose net would not then cross a column. Of the eight best such nets the
+  first that keeps the pins within 35 ps of every input register and no later than the latest
+  register is taken, and failing that the one that comes nearest to 35 ps. In route-03 the buffer stood 34 um from the pins and the slew at the pins was
+  97 ps at TT.
 * The lane registers, the inverters after their QN outputs and the data port buffers are SLVT. On
   the clock side an LVT clock buffer and an LVT port buffer frame SLVT delay cells, which balance the
   lane at SS from the placement estimate. After routing a trim picks LVT or SLVT for each cell of the
   forwarded clock path from extracted parasitics, so as to centre each lane in its window. The flavors
   share one layout, so the routing stays as it is.
 
-A clock gate whose registers stand on both sides of an SRAM column would take its gated tree across
-the column. In clean-19 the placer split the prefetch buffers of beams 0 and 4 across column A, and
-those trees set the worst clock slew and the latest registers. Before the tree is built, the flow
-therefore gives each such gate a copy beside its registers on the other side, with the same clock,
-enable and test enable inputs. A copy is the same gate, so equivalence holds, and only the enable
-net crosses the column. Registers above or below the column do not count, because a net between
-them passes the column's end. On trial-26's placement 55 gates were copied, most of them the
-prefetch buffers of the beams whose queues the placer spread across a column.
+Clock regions
+~~~~~~~~~~~~~
 
-Clock nets of the tree builder's own may still cross a column where a leaf or a branch has sinks on
-both sides. The own clock report lists every clock net with pins on both sides of a column, with its
-wire length against its span, and fails on any that is not a designed trunk (a net named
-``clock_trunk_*``). We tried building the top of the tree by hand, with a trunk buffer for the sinks
-on each side of the columns standing at the mouth of a crossing, so that the tree builder built
-each side's tree locally (trial-23). The builder then balanced the sides by delaying every other
-branch, and the latest register came 48 ps later than with one tree. That structure is not in the
-flow, so the report still lists the builder's crossing nets (see Open items in the README).
+A clock net with pins west and east of an SRAM column, within its height, runs across the column on
+M6 or round its end. The columns divide the core into three clock regions: the west band, the
+channel between the columns, and the east band. The tree builder clusters sinks by distance and does
+not see the columns, so the flow keeps each clock net of its own within a region in three steps:
+
+* Before the tree, a clock gate whose registers stand in more than one region gets a copy in each
+  other region, beside its registers there, with the same clock, enable and test enable inputs. A
+  copy is the same gate, so equivalence holds, and only the enable net crosses the column. Every
+  register counts, whatever its height: in trial-28 the registers below a column's foot stayed on
+  the first gate and took its tree across the column. A gate with none of its registers in its own
+  region moves to the region that holds most of them. On trial-26's placement 55 gates are copied,
+  most of them the prefetch buffers of the beams whose queues the placer spread across a column.
+* After the tree, every load of a tree net on the far side of a column from the net's driver moves
+  to a net of the same tree on its own side, under the same clock gate or none, whose driver arrives
+  within 5 ps of the first net's at the placement estimate and stands within 40 um of the load, and
+  which takes at most two loads more than it had (14 at most). A net whose loads all stand across
+  the column has its driver moved to them instead.
+* A net still across a column gives its far loads to a copy of its driver, fed from the driver's own
+  input and standing at the mouth of the crossing nearest to them. The copy's net
+  (``clock_trunk_<driver>_<n>``) runs between two SRAMs of the column and is one of the flow's own
+  trunks, and the far loads keep their depth in the tree. The nets are taken top down. On the
+  release placement this leaves ten trunks: the two level-1 branches of each tree, four level-3
+  branches of the clock-gate tree, one level-5 branch and one leaf.
+
+The stage prints the tree nets left across a column, and the own clock report lists every clock net
+with pins on both sides of a column, with its wire length against its span, and fails on any that is
+not one of the flow's trunks (``clock_trunk_*``, the port buffer's wire and the lane feeds).
+
+We first tried to build the top of the tree by hand, with a trunk buffer for each region's sinks at
+the mouth of a crossing, below which the tree builder built each region's tree (trial-23 on
+trial-21's placement, trial-30 on the release placement). The builder then built a tree of its own
+to the trunk buffers, as it does to any sink, and balanced every branch to the latest: the latest
+register came 48 ps (trial-23) and 96 ps (trial-30) later than with one tree. Splitting the builder's
+own tree after the fact keeps its depth and balance.
+
+Port registers
+~~~~~~~~~~~~~~
+
+After the lanes are hung, an ungated port register more than 15 ps from the mean register arrival
+moves to the ungated leaf within 20 um, on its own side of every column, whose sinks come nearest
+the mean, if that leaf is within 10 ps of it and 6 ps nearer than its own. The arrivals for this step
+come from the platform's wire parasitics for the clock too, which read a long clock wire as slower
+than the tree's M5 estimate does. In trial-28 that estimate read the leaf of beam 7's two port
+registers 14.0 ps after the mean, and routed it was 25.6 ps; in trial-35 the platform's estimate read
+them at +23.3 ps, on a leaf 32 um from its feed.
 
 Budgets
 -------

@@ -22,8 +22,10 @@ foreach sram [$block getInsts] {
     set iterm [$sram findITerm $pin]
     set net [$iterm getNet]
     set box [$sram getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set east_pins [expr {$x > ([$box xMin] + [$box xMax]) / 2}]
     set nearest ""
     set best 1e12
     foreach load [$net getITerms] {
@@ -32,6 +34,11 @@ foreach sram [$block getInsts] {
         continue
       }
       lassign [$flop getLocation] flop_x flop_y
+      # Only registers on the side of the SRAM that its clock pins face, so that the SRAM's clock
+      # buffer taps a tree on that side
+      if {$east_pins ? $flop_x < [$box xMax] : $flop_x > [$box xMin]} {
+        continue
+      }
       set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
       if {$distance < $best} {
         set best $distance
@@ -76,65 +83,88 @@ dict for {lane pins} $lane_sinks {
 
 # SRAM columns, west to east
 set column_edges {}
-set column_bottom 1e12
-set column_top 0
 foreach sram [$block getInsts] {
   if {[[$sram getMaster] isBlock]} {
     set box [$sram getBBox]
     dict set column_edges [$box xMin] [$box xMax]
-    set column_bottom [expr {min($column_bottom, [$box yMin])}]
-    set column_top [expr {max($column_top, [$box yMax])}]
   }
 }
 
-proc column_side {x} {
-  global column_edges
-  set side 0
-  dict for {left right} $column_edges {
-    if {$x > $left} {
-      incr side
-    }
-  }
-  return $side
+proc microns_of {dbu} {
+  return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# A clock gate with registers on both sides of an SRAM column, beside it, takes its gated tree
-# across the column, and in release 1.1 such trees set the worst clock slew and the latest
-# registers. Each such gate gets a copy beside its registers on the other side, with the same clock,
-# enable and test enable, so every register still sees the same gated clock.
+# Clock regions: west of column A, the channel between the columns, and east of column B. A cell
+# above a column's top counts with the channel. A clock net with pins in two regions runs across or
+# round an SRAM column.
+set column_a [lindex [lsort -integer [dict keys $column_edges]] 0]
+set column_b [lindex [lsort -integer [dict keys $column_edges]] end]
+proc clock_region {x} {
+  global column_a column_b column_edges
+  if {$x < $column_a} {
+    return west
+  } elseif {$x > [dict get $column_edges $column_b]} {
+    return east
+  }
+  return channel
+}
+proc inst_region {inst} {
+  set box [$inst getBBox]
+  return [clock_region [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+# A clock gate whose registers stand in more than one region gets a copy in each other region,
+# beside its registers there, with the same clock, enable and test enable, so every register still
+# sees the same gated clock. A gate with none of its registers in its own region moves to the
+# region that holds most of them. Every register counts, whatever its height: in trial-28 the
+# registers below a column's foot stayed on the first gate and took its tree across the column.
 set clones 0
+set moved_gates 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     continue
   }
   set gated [[$gate findITerm GCLK] getNet]
-  lassign [$gate getLocation] gate_x gate_y
-  set home [column_side $gate_x]
-  set sides [dict create $home {}]
+  set regions {}
   set registers 0
   foreach load [$gated getITerms] {
     if {![$load isInputSignal]} {
       continue
     }
     incr registers
-    set box [[$load getInst] getBBox]
-    if {[$box yMax] > $column_bottom && [$box yMin] < $column_top} {
-      dict lappend sides [column_side [expr {([$box xMin] + [$box xMax]) / 2}]] $load
+    dict lappend regions [inst_region [$load getInst]] $load
+  }
+  set home [inst_region $gate]
+  if {$registers > 0 && ![dict exists $regions $home]} {
+    set most 0
+    dict for {region loads} $regions {
+      if {[llength $loads] > $most} {
+        set most [llength $loads]
+        set home $region
+      }
     }
+    set sum_x 0
+    set sum_y 0
+    foreach load [dict get $regions $home] {
+      lassign [[$load getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $gate setLocation [expr {$sum_x / $most}] [expr {$sum_y / $most}]
+    incr moved_gates
+    puts [format "%s: moved to the %s, where %d of its %d registers stand" [$gate getName] $home \
+      $most $registers]
   }
-  if {[dict size $sides] < 2} {
-    continue
-  }
-  dict for {side loads} $sides {
-    if {$side == $home} {
+  dict for {region loads} $regions {
+    if {$region eq $home} {
       continue
     }
-    set name "[$gate getName]_side$side"
+    set name "[$gate getName]_$region"
     set clone [odb::dbInst_create $block [$gate getMaster] $name]
     foreach pin {CLK ENA SE} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    set net [odb::dbNet_create $block "[$gated getName]_side$side"]
+    set net [odb::dbNet_create $block "[$gated getName]_$region"]
     $net setSigType CLOCK
     [$clone findITerm GCLK] connect $net
     set sum_x 0
@@ -149,11 +179,11 @@ foreach gate [$block getInsts] {
     $clone setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
     $clone setPlacementStatus PLACED
     incr clones
-    puts [format "%s: %d of %d registers across a column get a copy of the gate" \
-      [$gate getName] [llength $loads] $registers]
+    puts [format "%s: %d of %d registers in the %s get a copy of the gate" [$gate getName] \
+      [llength $loads] $registers $region]
   }
 }
-puts "clock gates copied: $clones"
+puts "clock gates copied: $clones, moved: $moved_gates"
 detailed_placement
 
 # Clock wires are estimated on M5, where they are routed, and not with the platform's default
@@ -168,10 +198,69 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
 
 set_propagated_clock [all_clocks]
 
-proc arrival {pin} {
-  return [get_property $pin arrival_max_rise]
-}
+# The builder leaves some of its buffers over an SRAM column, and legalizing them then puts them on
+# one side or the other. The nets are judged from legal places.
+detailed_placement
 
+# The tree builder clusters sinks by distance and does not see the SRAM columns, so some of its nets
+# have pins on both sides of a column, as the own clock report counts them: pins west and east of
+# the column, within its height. Each load on the far side of a column from its net's driver moves
+# to a net of the same tree on its own side, under the same clock gate or none, whose driver output
+# arrives within 5 ps of the first net's and stands within 40 um of the load, and which takes at
+# most two loads more than it had and 14 in all. A net whose loads all stand on the far side has its
+# driver moved to them instead. The arrivals are those of the placement estimate. In trial-28 the
+# two port registers of beam 7 that missed the 25 ps rule hung on a channel leaf fed across column A
+# from a level-6 net in the west band, 6 ps after that net's western leaves.
+set column_boxes {}
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] isBlock]} {
+    set box [$sram getBBox]
+    set key [$box xMin]
+    if {[dict exists $column_boxes $key]} {
+      lassign [dict get $column_boxes $key] x0 y0 x1 y1
+      dict set column_boxes $key [list $x0 [expr {min($y0, [$box yMin])}] $x1 [expr {max($y1, [$box yMax])}]]
+    } else {
+      dict set column_boxes $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# The first column that the points cross, as {x0 y0 x1 y1}, or nothing
+proc crossed_column {points} {
+  global column_boxes
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set x_max [tcl::mathfunc::max {*}$xs]
+  set y_min [tcl::mathfunc::min {*}$ys]
+  set y_max [tcl::mathfunc::max {*}$ys]
+  dict for {key column} $column_boxes {
+    lassign $column x0 y0 x1 y1
+    if {$x_min < $x0 && $x_max > $x1 && $y_min <= $y1 && $y_max >= $y0} {
+      return $column
+    }
+  }
+  return {}
+}
+proc tree_source {net} {
+  set hops 0
+  while {$hops < 40} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return [expr {$driver eq "" ? "" : [[$driver getInst] getName]}]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    incr hops
+  }
+  return ""
+}
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -181,13 +270,249 @@ proc driver_of {net} {
   return ""
 }
 
+estimate_parasitics -placement
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "" || ![regexp {^(clkbuf|delaybuf)_} [[$driver getInst] getName]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  dict set tree_nets [$net getName] [list $net $driver [tree_source $net] \
+    [get_property [get_pins "[[$driver getInst] getName]/Y"] arrival_max_rise] $loads]
+}
+proc net_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    lappend points [pin_point $iterm]
+  }
+  return $points
+}
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set rehung 0
+set relocated 0
+set left {}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set changed 0
+  set left {}
+  dict for {name entry} $tree_nets {
+    lassign $entry net driver source arrival
+    set column [crossed_column [net_points $net]]
+    if {$column eq ""} {
+      continue
+    }
+    lassign $column x0 y0 x1 y1
+    lassign [pin_point $driver] driver_x
+    set driver_west [expr {$driver_x < ($x0 + $x1) / 2}]
+    set far {}
+    set near 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [pin_point $iterm] x
+      if {$driver_west ? $x > $x1 : $x < $x0} {
+        lappend far $iterm
+      } else {
+        incr near
+      }
+    }
+    if {$near == 0 && [llength $far] > 0} {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $far {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      [$driver getInst] setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+      incr relocated
+      set changed 1
+      puts "tree net $name: its driver moves to its [llength $far] loads across the column"
+      continue
+    }
+    foreach load $far {
+      set point [pin_point $load]
+      lassign $point x y
+      set best ""
+      set best_cost 1e9
+      dict for {other other_entry} $tree_nets {
+        lassign $other_entry other_net other_driver other_source other_arrival other_loads
+        if {$other_source ne $source || $other_net eq $net} {
+          continue
+        }
+        set difference [expr {abs($other_arrival - $arrival)}]
+        if {$difference > 5.0} {
+          continue
+        }
+        lassign [pin_point $other_driver] other_x other_y
+        set distance [microns_of [expr {abs($other_x - $x) + abs($other_y - $y)}]]
+        if {$distance > 40.0} {
+          continue
+        }
+        set count [load_count $other_net]
+        if {$count >= $other_loads + 2 || $count >= 14} {
+          continue
+        }
+        if {[crossed_column [concat [net_points $other_net] [list $point]]] ne ""} {
+          continue
+        }
+        set cost [expr {$difference + 0.3 * $distance}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best $other_net
+        }
+      }
+      if {$best eq ""} {
+        lappend left $name
+        continue
+      }
+      $load disconnect
+      $load connect $best
+      incr rehung
+      set changed 1
+      puts "tree net $name: [[$load getInst] getName] moves to [$best getName]"
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+set left [lsort -unique $left]
+puts "tree loads moved to their own side of a column: $rehung, drivers moved: $relocated, nets left\
+  across a column: [llength $left] ($left)"
+
+# Each net still across a column gives its far loads to a copy of its driver, fed from the driver's
+# own input, at the mouth of the crossing nearest to them on the driver's side. The copy's net then
+# runs between two SRAMs of the column. It is one of the flow's own trunks, and its far loads keep
+# their depth in the tree. Nets are taken top down, so that a copy's feed is never itself left
+# across a column.
+proc column_gaps {column} {
+  global block
+  lassign $column x0 y0 x1 y1
+  set spans {}
+  foreach sram [$block getInsts] {
+    if {[[$sram getMaster] isBlock] && [[$sram getBBox] xMin] == $x0} {
+      lappend spans [list [[$sram getBBox] yMin] [[$sram getBBox] yMax]]
+    }
+  }
+  set spans [lsort -integer -index 0 $spans]
+  set gaps {}
+  for {set index 1} {$index < [llength $spans]} {incr index} {
+    lappend gaps [expr {([lindex $spans [expr {$index - 1}] 1] + [lindex $spans $index 0]) / 2}]
+  }
+  return $gaps
+}
+proc tree_depth {net} {
+  set depth 0
+  while {$depth < 60} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    incr depth
+  }
+  return $depth
+}
+set trunk_copies 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set crossing {}
+  dict for {name entry} $tree_nets {
+    set net [lindex $entry 0]
+    if {[crossed_column [net_points $net]] ne ""} {
+      lappend crossing [list [tree_depth $net] $name]
+    }
+  }
+  if {$crossing eq ""} {
+    break
+  }
+  foreach item [lsort -integer -index 0 $crossing] {
+    set name [lindex $item 1]
+    lassign [dict get $tree_nets $name] net driver
+    set column [crossed_column [net_points $net]]
+    if {$column eq ""} {
+      continue
+    }
+    lassign $column x0 y0 x1 y1
+    lassign [pin_point $driver] driver_x
+    set driver_west [expr {$driver_x < ($x0 + $x1) / 2}]
+    set far {}
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [pin_point $iterm] x y
+      if {$driver_west ? $x > $x1 : $x < $x0} {
+        lappend far $iterm
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    if {$far eq ""} {
+      continue
+    }
+    set far_y [expr {$sum_y / [llength $far]}]
+    set gap [lindex [column_gaps $column] 0]
+    foreach candidate [column_gaps $column] {
+      if {abs($candidate - $far_y) < abs($gap - $far_y)} {
+        set gap $candidate
+      }
+    }
+    set buffer [$driver getInst]
+    set master [$buffer getMaster]
+    if {$driver_west} {
+      set x [expr {$x0 - [dbu 1.5] - [$master getWidth]}]
+    } else {
+      set x [expr {$x1 + [dbu 1.5]}]
+    }
+    set copy_name "clock_trunk_[string map {\\ {}} [$buffer getName]]_$trunk_copies"
+    set copy [odb::dbInst_create $block $master $copy_name]
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block "${copy_name}_net"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation [expr {int($x)}] [expr {int($gap - [$master getHeight] / 2)}]
+    $copy setPlacementStatus PLACED
+    incr trunk_copies
+    puts [format "tree net %s: %d loads across the column on %s at the crossing at y %.2f um" $name \
+      [llength $far] $copy_name [microns_of $gap]]
+  }
+}
+puts "trunk copies of tree buffers: $trunk_copies"
+detailed_placement
+estimate_parasitics -placement
+
+proc arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+
 proc pin_of {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-proc microns_of {dbu} {
-  return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-}
 
 proc new_clock_buffer {name master input x y} {
   set block [ord::get_db_block]
@@ -257,43 +582,22 @@ proc remove_clock_buffer {buffer} {
 # a long wire into them broke the clock slew limit. The pins count in the skew, so a tap that puts
 # them after the latest register is taken only when no other keeps them within 35 ps of their
 # registers (trial-24 had one SRAM 13 ps after the latest register).
+set mux_name [[$block findInst u_core_clock_mux/u_mux] getName]
 dict for {sram pins} $sram_clocks {
-  set flop [$block findInst [dict get $pins wclk]]
-  set sum 0.0
-  set count 0
+  set arrivals {}
   foreach register [get_fanin -to [get_pins "$sram/*_in*"] -startpoints_only -only_cells -flat] {
     set clock [get_pins -quiet [get_full_name $register]/CLK]
     if {[llength $clock] == 1} {
-      set sum [expr {$sum + [arrival $clock]}]
-      incr count
+      lappend arrivals [arrival $clock]
     }
   }
-  if {$count == 0} {
+  if {$arrivals eq ""} {
     error "no registers drive the inputs of $sram"
   }
-  set register_arrival [expr {$sum / $count}]
-  set candidates {}
-  set net [[$flop findITerm CLK] getNet]
-  for {set level 0} {$level < 4} {incr level} {
-    set driver [driver_of $net]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-    set source [driver_of $net]
-    if {$source eq ""} {
-      break
-    }
-    lappend candidates $net [arrival [pin_of $source]]
-  }
-  if {$candidates eq ""} {
-    error "no tree above the register [$flop getName] of $sram"
-  }
-  set ranked {}
-  foreach {net net_arrival} $candidates {
-    lappend ranked [list [expr {abs($net_arrival + 35.0 - $register_arrival)}] $net]
-  }
-  set ranked [lsort -real -index 0 $ranked]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set last [tcl::mathfunc::max {*}$arrivals]
+  set register_arrival [expr {([tcl::mathop::+ {*}$arrivals]) / [llength $arrivals]}]
+  set centre [expr {($earliest + $last) / 2}]
   set macro [$block findInst $sram]
   set macro_box [$macro getBBox]
   set pin_box [[$macro findITerm wclk] getBBox]
@@ -304,22 +608,60 @@ dict for {sram pins} $sram_clocks {
     set x [expr {[$macro_box xMin] - 3000}]
   }
   regexp {\[(\d)\\?\]} $sram -> beam
+  # Ungated tree nets within 40 um of the buffer's place whose net would not then cross a column,
+  # ranked by how near their driver's arrival plus the buffer's 35 ps comes to the middle of the
+  # input registers' arrivals
+  set ranked {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^(clkbuf|delaybuf)_} [[$driver getInst] getName]]} {
+      continue
+    }
+    lassign [pin_point $driver] driver_x driver_y
+    if {[microns_of [expr {abs($driver_x - $x) + abs($driver_y - $pin_y)}]] > 40.0} {
+      continue
+    }
+    if {[tree_source $net] ne $mux_name} {
+      continue
+    }
+    if {[crossed_column [concat [net_points $net] [list [list $x $pin_y]]]] ne ""} {
+      continue
+    }
+    set net_arrival [arrival [get_pins "[[$driver getInst] getName]/Y"]]
+    lappend ranked [list [expr {abs($net_arrival + 35.0 - $centre)}] $net]
+  }
+  set ranked [lrange [lsort -real -index 0 $ranked] 0 7]
+  if {$ranked eq ""} {
+    error "no tree net near the clock pins of $sram"
+  }
+  # The pins count in the skew, so a tap that puts them after the latest register is taken only
+  # when no other keeps them within 35 ps of every input register (trial-24 had one SRAM 13 ps
+  # after the latest register).
   set kept ""
+  set best_spread 1e9
   foreach choice $ranked {
-    set best [lindex $choice 1]
-    set pin_arrival [hang_sram_clock $beam $macro $best $x $pin_y]
-    if {$pin_arrival <= $latest && abs($pin_arrival - $register_arrival) <= 35.0} {
-      set kept $best
+    set candidate [lindex $choice 1]
+    set pin_arrival [hang_sram_clock $beam $macro $candidate $x $pin_y]
+    set spread [expr {max($pin_arrival - $earliest, $last - $pin_arrival)}]
+    remove_clock_buffer [$block findInst "sram_clock_buffer_$beam"]
+    if {$pin_arrival <= $latest && $spread <= 35.0} {
+      set kept $candidate
       break
     }
-    remove_clock_buffer [$block findInst "sram_clock_buffer_$beam"]
+    if {$spread < $best_spread} {
+      set best_spread $spread
+      set kept_fallback $candidate
+    }
   }
   if {$kept eq ""} {
-    set best [lindex $ranked 0 1]
-    set pin_arrival [hang_sram_clock $beam $macro $best $x $pin_y]
+    set kept $kept_fallback
   }
-  puts [format "%s on %s at %.1f ps, %d input registers at %.1f ps" $sram [$best getName] $pin_arrival \
-    $count $register_arrival]
+  set pin_arrival [hang_sram_clock $beam $macro $kept $x $pin_y]
+  puts [format "%s on %s at %.1f ps, %d input registers at %.1f to %.1f ps" $sram [$kept getName] \
+    $pin_arrival [llength $arrivals] $earliest $last]
 }
 
 # Lane leaves are the earliest sinks. Their target lies 58 ps before the latest register at the
@@ -454,6 +796,94 @@ dict for {lane sinks} $lane_sinks {
   puts [format "lane %d registers at %.1f ps with %s and %d delay buffers" $lane $arrival $best_size $added]
 }
 
+# Port registers at the mean register arrival, which the port budgets count from. An ungated port
+# register more than 15 ps from the mean moves to the ungated leaf within 20 um, on its own side of
+# every column, whose sinks come nearest the mean, if that leaf is within 10 ps of it and 6 ps
+# nearer than its own. The arrivals here come from the platform's wire parasitics for the clock as
+# well, which read a long clock wire as slower than the M5 estimate of the tree does. In trial-28
+# that estimate read the leaf of beam 7's two port registers 14.0 ps after the mean, and routed it
+# was 25.6 ps; in trial-35 the platform's read them at +23.3 ps on a leaf 32 um from its feed.
+set_wire_parasitics
+estimate_parasitics -placement
+set register_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend register_pins $pin
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}[lmap pin $register_pins {arrival $pin}]] / [llength $register_pins]}]
+set leaves {}
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]
+      || [tree_source $net] ne $mux_name} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [arrival [pin_of $iterm]]
+    }
+  }
+  if {$sinks ne ""} {
+    lappend leaves [list $net [pin_point $driver] [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks]}]]
+  }
+}
+set port_cells [concat \
+  [get_fanout -from [get_ports {in_data[*] in_valid[*] in_sof[*] desc_length[*] desc_dummy[*] desc_valid[*] anchor}] \
+    -endpoints_only -only_cells -flat] \
+  [get_fanin -to [get_ports {in_ready[*] desc_ready[*]}] -startpoints_only -only_cells -flat]]
+set moved 0
+set seen {}
+foreach port_cell $port_cells {
+  set cell [get_full_name $port_cell]
+  if {[dict exists $seen $cell]} {
+    continue
+  }
+  dict set seen $cell 1
+  set inst [sta::sta_to_db_inst $port_cell]
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]
+      || [tree_source [$clock getNet]] ne $mux_name} {
+    continue
+  }
+  set current [arrival [pin_of $clock]]
+  set offset [expr {$current - $mean}]
+  if {abs($offset) <= 15.0} {
+    continue
+  }
+  set point [pin_point $clock]
+  lassign $point x y
+  set best ""
+  set best_offset $offset
+  foreach leaf $leaves {
+    lassign $leaf net leaf_point leaf_arrival
+    lassign $leaf_point leaf_x leaf_y
+    if {$net eq [$clock getNet] || [microns_of [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]] > 20.0} {
+      continue
+    }
+    if {[crossed_column [concat [net_points $net] [list $point]]] ne ""} {
+      continue
+    }
+    set predicted [expr {$leaf_arrival - $mean}]
+    if {abs($predicted) < abs($best_offset)} {
+      set best $net
+      set best_offset $predicted
+    }
+  }
+  if {$best ne "" && abs($best_offset) <= 10.0 && abs($best_offset) <= abs($offset) - 6.0} {
+    $clock disconnect
+    $clock connect $best
+    incr moved
+    puts [format "%s from %+.1f ps to about %+.1f ps of the mean on %s" $cell $offset $best_offset \
+      [$best getName]]
+  } else {
+    puts [format "%s stays at %+.1f ps of the mean: no leaf nearby within 10 ps" $cell $offset]
+  }
+}
+puts "port register clocks moved: $moved"
+set_wire_rc -clock -layer M5
+
 detailed_placement
 check_placement -verbose
 
@@ -462,5 +892,14 @@ report_clock_skew
 catch {report_clock_latency}
 report_worst_slack -max
 report_worst_slack -min
+
+# Tree nets still across a column after the last legalization
+set still {}
+dict for {name entry} $tree_nets {
+  if {[crossed_column [net_points [lindex $entry 0]]] ne ""} {
+    lappend still $name
+  }
+}
+puts "tree nets across a column at the end of the stage: [llength $still] ($still)"
 
 write_db $build/4_1_cts.odb
