@@ -5,7 +5,9 @@ The plan was reviewed before any design work by readers who had only the require
 They worked concrete cases through it and reported faults that they could show. R1 to R16 come from the
 first review of the plan, and S1 to S6 from a second reading of the fixed plan. F1 to F6 come from a
 reading of release 1.2's floorplan and clock plan against the requirements, on trial-24's and
-trial-26's databases, before its first routed run. Each fault was fixed in
+trial-26's databases, before its first routed run. G1 to G8 come from a reading of the clock
+regions (the plan, Clock regions and Port registers) against the requirements, on trial-39's
+databases while clean-24 was being routed, and most of them are still open. Each other fault was fixed in
 the plan or the interface specification before the RTL was written, and each has a test or a run that
 shows the fix. Bench runs are named by their ``+test`` argument.
 
@@ -244,3 +246,80 @@ the first core_clk edge that sees ``core_rst_n`` change.
      - minor
      - the script follows each via
      - ``make column-demand`` on clean-23
+
+Review of the clock regions
+---------------------------
+
+The tree is split across the SRAM columns after the builder has built it (the plan, Clock regions).
+A reader who had no part in that work read the plan, ``clock_tree.tcl``, the own clock report and
+the trial record against the requirements, and queried trial-39's and clean-23's databases at the
+tree's stage and at global route. Every register and SRAM pin keeps its clock gate, or none, the gate
+copies share clock, enable and test enable, and no moved register missed hold before repair (worst
++8.9 ps at FF). The faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A ``clock_trunk_*`` net passed the own clock report on its name alone. The copies include a
+       leaf with one register (49 um through a crossing where 17 um would do), and a copy at column
+       A's channel mouth that feeds a copy at its west mouth, which sends the clock back to channel
+       leaves through the same crossing
+     - serious
+     - the own clock report fails a ``clock_trunk_*`` net with a routed segment over an SRAM. Placing
+       each copy on its feed's side and sending one-load crossings back to the moves is open
+     - the report failed on clean-23's routed database with ``delaynet_44_core_clk`` renamed to a
+       trunk (``MISS 1 trunks cross a column over an SRAM``); clean-24's report
+   * - G2
+     - The moves take "same tree" as any net under the clock mux, so register-tree branches moved onto
+       the clock-gate tree's leaves and delay nets. 700 of 4,125 ungated registers then sit 7 or 8
+       buffers deep and the rest 9, and the 55 registers under the moved level-6 net are the latest.
+       The 5 ps test compares driver arrivals read once per pass and ignores the new wire
+     - serious
+     - open. Trial-40 keys the moves on the tree and level and judges each load's own arrival after a
+       trial connection, but then leaves 17 nets for copies, most with one load, and is not in the flow
+     - skew in clean-24's own clock report at SS and FF
+   * - G3
+     - 528 of the 666 port registers stand behind the input stages' clock gates, and the port step
+       passes over them without a word. They set the worst offset at the estimate (-22.1 ps on beam
+       2's ``main_data[8]``). No step or check holds the architecture's leaves of equal depth
+     - moderate
+     - open, listed in the README; the own clock report holds every port register to 25 ps
+     - own clock report in clean-24
+   * - G4
+     - SRAM clock taps may hang on the clock-gate tree's delay nets (SRAMs 2, 4 and 6 in trial-39, up
+       to 39 um from the tap's driver), and a fallback tap is taken without a warning
+     - moderate
+     - open. Trial-40 takes register-tree taps only, and SRAM 0 then had no tap within 35 ps
+     - SRAM offsets in clean-24's own clock report
+   * - G5
+     - The change rested on estimates alone and its record was incomplete
+     - moderate
+     - clean-24 routed it from a clean checkout; ``clean-24.rst``
+     - clean-24
+   * - G6
+     - The stage's closing count walks only the nets that it split, and only buffers named
+       ``clkbuf_*`` or ``delaybuf_*`` are judged, so the hierarchical delay buffers ahead of some clock
+       gates are never looked at. The count never stops the stage
+     - minor
+     - open; the own clock report traces every clock net from the clock ports
+     - own clock report in clean-24
+   * - G7
+     - A trunk copy's name drops the escapes of its driver's name, so a copy of a hierarchical buffer
+       would get raw brackets and a slash
+     - minor
+     - open; clean-24's copies are all of top-level buffers
+     - none
+   * - G8
+     - The search for a nearby register at each SRAM pin is left from the old tap choice and stops the
+       stage when it finds none, and comments still describe the old choice
+     - minor
+     - open
+     - none
+

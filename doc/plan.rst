@@ -381,12 +381,12 @@ built and go back on afterwards:
   flavour choice allows it, and otherwise takes the earliest (lane 0 at 346.8 ps in trial-28). One leaf a lane removes the
   spread between the lane's registers (12 ps in route-03, where they sat on five leaves).
 * Each SRAM gets a buffer beside its clock pins, on the side that the pins face. It is fed from an
-  ungated net of the register tree within 40 um whose driver's arrival, plus about 35 ps for the
-  buffer and the pins, comes nearest to the middle of the arrivals of the registers that drive the
-  SRAM's inputs, and whose net would not then cross a column. Of the eight best such nets the
-  first that keeps the pins within 35 ps of every input register and no later than the latest
-  register is taken, and failing that the one that comes nearest to 35 ps. In route-03 the buffer stood 34 um from the pins and the slew at the pins was
-  97 ps at TT.
+  ungated tree net within 40 um (the clock-gate tree's delay nets included) whose driver's arrival,
+  plus about 35 ps for the buffer and the pins, comes nearest to the middle of the arrivals of the
+  registers that drive the SRAM's inputs, and whose net would not then cross a column. Of the eight
+  best such nets the first that keeps the pins within 35 ps of every input register and no later
+  than the latest register is taken, and failing that the one that comes nearest to 35 ps. In
+  route-03 the buffer stood 34 um from the pins and the slew at the pins was 97 ps at TT.
 * The lane registers, the inverters after their QN outputs and the data port buffers are SLVT. On
   the clock side an LVT clock buffer and an LVT port buffer frame SLVT delay cells, which balance the
   lane at SS from the placement estimate. After routing a trim picks LVT or SLVT for each cell of the
@@ -409,27 +409,31 @@ not see the columns, so the flow keeps each clock net of its own within a region
   region moves to the region that holds most of them. On trial-26's placement 55 gates are copied,
   most of them the prefetch buffers of the beams whose queues the placer spread across a column.
 * After the tree, every load of a tree net on the far side of a column from the net's driver moves
-  to a net of the same tree on its own side, under the same clock gate or none, whose driver arrives
-  within 5 ps of the first net's at the placement estimate and stands within 40 um of the load, and
-  which takes at most two loads more than it had (14 at most). A net whose loads all stand across
-  the column has its driver moved to them instead.
+  to a net on its own side under the same clock gate, or under the clock mux where the first net has
+  no gate, whose driver arrives within 5 ps of the first net's at the placement estimate and stands
+  within 40 um of the load, and which takes at most two loads more than it had (14 at most). The
+  register tree and the clock-gate tree both hang from the clock mux, so loads move between them,
+  and moved branches end up one or two buffers shallower or deeper than their neighbours (design
+  review, G2). A net whose loads all stand across the column has its driver moved to them instead.
 * A net still across a column gives its far loads to a copy of its driver, fed from the driver's own
-  input and standing at the mouth of the crossing nearest to them. The copy's net
-  (``clock_trunk_<driver>_<n>``) runs between two SRAMs of the column and is one of the flow's own
-  trunks, and the far loads keep their depth in the tree. The nets are taken top down. On the
+  input and standing on the driver's side at the mouth of the crossing nearest to them. The copy's
+  net (``clock_trunk_<driver>_<n>``) runs between two SRAMs of the column and is one of the flow's
+  own trunks, and the far loads keep their depth in the tree. The nets are taken top down. On the
   release placement this leaves ten trunks: the two level-1 branches of each tree, four level-3
-  branches of the clock-gate tree, one level-5 branch and one leaf.
+  branches of the clock-gate tree, one level-5 branch and one leaf. A trunk may carry a single load,
+  and one copy can feed another through the same crossing and back (design review, G1).
 
-The stage prints the tree nets left across a column, and the own clock report lists every clock net
-with pins on both sides of a column, with its wire length against its span, and fails on any that is
-not one of the flow's trunks (``clock_trunk_*``, the port buffer's wire and the lane feeds).
+The stage prints the nets that it split which are still across a column. The own clock report lists
+every clock net with pins on both sides of a column, with its wire length against its span, and
+fails on any that is not one of the flow's trunks (``clock_trunk_*``, the port buffer's wire and the
+lane feeds), and on a ``clock_trunk_*`` net with a routed segment over an SRAM.
 
 We first tried to build the top of the tree by hand, with a trunk buffer for each region's sinks at
 the mouth of a crossing, below which the tree builder built each region's tree (trial-23 on
 trial-21's placement, trial-30 on the release placement). The builder then built a tree of its own
 to the trunk buffers, as it does to any sink, and balanced every branch to the latest: the latest
-register came 48 ps (trial-23) and 96 ps (trial-30) later than with one tree. Splitting the builder's
-own tree after the fact keeps its depth and balance.
+register came 48 ps (trial-23) and 96 ps (trial-30) later than with one tree. Splitting the
+builder's own tree after the fact keeps its depth and balance.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -441,6 +445,12 @@ come from the platform's wire parasitics for the clock too, which read a long cl
 than the tree's M5 estimate does. In trial-28 that estimate read the leaf of beam 7's two port
 registers 14.0 ps after the mean, and routed it was 25.6 ps; in trial-35 the platform's estimate read
 them at +23.3 ps, on a leaf 32 um from its feed.
+
+Most port registers (the input stages' ``main_data`` and ``skid_data``, 528 of 666) stand behind
+their input stage's clock gates, and this step passes over them. The own clock report holds all of
+them to 25 ps. The architecture also asks for leaves of equal depth, which neither the flow nor the
+report holds: a gated port register sits below its clock gate at another depth than an ungated one
+(in clean-23 as well), and the report judges arrival only.
 
 Budgets
 -------

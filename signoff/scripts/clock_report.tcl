@@ -356,6 +356,41 @@ proc net_route_length {net} {
   return {}
 }
 
+# Routed wire segments of a net that lie over an SRAM, as a count. A trunk of the flow's own must
+# pass between two SRAMs of a column, never over one.
+proc segments_over_srams {net} {
+  global sram_boxes
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin $wire
+  set over 0
+  while {[$paths getNextPath $path]} {
+    set point [$path cget -point]
+    set x [$point getX]
+    set y [$point getY]
+    while {[$paths getNextShape $shape]} {
+      set point [$shape cget -point]
+      set next_x [$point getX]
+      set next_y [$point getY]
+      foreach box $sram_boxes {
+        lassign $box x0 y0 x1 y1
+        if {min($x, $next_x) < $x1 && max($x, $next_x) > $x0 && min($y, $next_y) < $y1
+            && max($y, $next_y) > $y0} {
+          incr over
+        }
+      }
+      set x $next_x
+      set y $next_y
+    }
+  }
+  return $over
+}
+
 # Nets with pins west and east of a column, within its height
 set crossings {}
 foreach net [dict keys $clock_nets] {
@@ -388,15 +423,16 @@ foreach crossing $crossings {
   lassign $crossing name net_name net span pins
   set route [net_route_length $net]
   set ratio [expr {[llength $route] > 0 ? double([lindex $route 1]) / $span : 1e9}]
-  lappend rows [list $name $net_name $route $span $pins $ratio]
+  lappend rows [list $name $net_name $route $span $pins $ratio $net]
 }
 set rows [lsort -index 0 [lsort -real -decreasing -index 5 $rows]]
 set undesigned {}
 set unrouted {}
+set over_srams {}
 set worst ""
 set worst_ratio 0.0
 foreach row $rows {
-  lassign $row name net_name route span pins ratio
+  lassign $row name net_name route span pins ratio net
   set designed 0
   foreach pattern $column_trunks {
     if {[string match $pattern $net_name]} {
@@ -411,9 +447,14 @@ foreach row $rows {
     lassign $route source length
     set length_text [format "%.1f um %s" [expr {double($length) / $units}] $source]
   }
-  puts [format "  %s  %-60s %-18s %6.1f um span  %3d pins%s" $name $net_name $length_text \
-    [expr {double($span) / $units}] $pins [expr {$designed ? "  designed trunk" : ""}]]
+  set over [segments_over_srams $net]
+  puts [format "  %s  %-60s %-18s %6.1f um span  %3d pins%s%s" $name $net_name $length_text \
+    [expr {double($span) / $units}] $pins [expr {$designed ? "  designed trunk" : ""}] \
+    [expr {$over > 0 ? "  $over segments over an SRAM" : ""}]]
   if {$designed} {
+    if {[string match clock_trunk_* $net_name] && $over > 0 && $net_name ni $over_srams} {
+      lappend over_srams $net_name
+    }
     continue
   }
   if {$net_name ni $undesigned} {
@@ -434,6 +475,9 @@ if {[llength $columns] == 0 || [dict size $clock_nets] == 0} {
 }
 if {[llength $unrouted] > 0} {
   fail "[llength $unrouted] clock nets across an SRAM column have no route: [lrange $unrouted 0 9]"
+}
+if {[llength $over_srams] > 0} {
+  fail "[llength $over_srams] trunks cross a column over an SRAM, not between two: [lrange $over_srams 0 9]"
 }
 if {[llength $undesigned] > 0} {
   set text "[llength $undesigned] clock nets cross an SRAM column outside the designed trunks"
