@@ -8,7 +8,7 @@ to the precoder on its east edge. This note gives what the chip team needs to pl
 and test it. The port behaviour is specified in the interface specification, and the design itself
 in the plan.
 
-Every figure below comes from run clean-23 (commit b972463), a ``make signoff`` from a clean
+Every figure below comes from run clean-24 (commit 3d6b755), a ``make signoff`` from a clean
 checkout, unless another run is named. Figures that involve the SRAMs rest on their typical-only
 Liberty view and are estimates.
 
@@ -91,7 +91,7 @@ straps, 1.6 um wide and 21.6 um apart, running the full height. The chip grid sh
 above at the bumps or the chip's M9 mesh. Signal routing uses M2 to M7, and M8 and M9 carry only the
 grid.
 
-Power at SS over the bench's workload run is 100.4 mW, of which the sign-off command counts 75.0 mW
+Power at SS over the bench's workload run is 100.3 mW, of which the sign-off command counts 75.0 mW
 in the eight SRAMs. The SRAMs have only a typical Liberty view, and the specification puts them at
 3.5 mW each for the supply analysis, so both figures are estimates. Static IR drop at SS is 2.03%
 (12.8 mV) on VDD and 1.41% (8.9 mV) on VSS with every M9 strap as a source, against 2.5%. That is the block's share
@@ -111,12 +111,12 @@ Clocks
      - 941 ps
      - from the chip PLL, on the east edge. A BUFx16f beside the pin drives it to the clock mux
        at the core's centre. Insertion from that buffer's input to the registers and SRAMs is at
-       most 346.8 ps at SS and 221.9 ps at FF (the forwarded clocks set both), with 70.8 ps of
-       skew at SS and 46.4 ps at FF
+       most 339.7 ps at SS and 210.3 ps at FF (the forwarded clocks set both), with 69.4 ps of
+       skew at SS and 44.7 ps at FF
    * - ``fwd_clk[7:0]``
      - 941 ps
      - generated from core_clk, one per lane, on the east edge beside its lane. Each reaches its pin
-       at most 346.8 ps after the port buffer's input at SS, and the eight stand within 3.1 ps of
+       at most 339.7 ps after the port buffer's input at SS, and the eight stand within 8.8 ps of
        each other
    * - ``hclk``
      - 4 ns
@@ -178,84 +178,84 @@ its ``fwd_clk`` from the extracted parasitics (``views/lane_timing.csv``):
      - latest data
    * - 0
      - SS
-     - 346.8 ps
-     - -15.7 ps (``lane_data[14]``)
-     - +18.0 ps (``lane_data[25]``)
+     - 333.5 ps
+     - -15.8 ps (``lane_data[31]``)
+     - +17.7 ps (``lane_data[25]``)
    * - 1
      - SS
-     - 343.9 ps
-     - -15.1 ps (``lane_data[41]``)
-     - +16.6 ps (``lane_data[62]``)
+     - 330.9 ps
+     - -16.0 ps (``lane_data[46]``)
+     - +18.0 ps (``lane_data[62]``)
    * - 2
      - SS
-     - 344.5 ps
-     - -17.0 ps (``lane_data[82]``)
-     - +17.4 ps (``lane_sfm[2]``)
+     - 334.7 ps
+     - -18.4 ps (``lane_data[82]``)
+     - +16.7 ps (``lane_data[67]``)
    * - 3
      - SS
-     - 345.5 ps
-     - -14.5 ps (``lane_data[110]``)
-     - +18.4 ps (``lane_data[112]``)
+     - 335.5 ps
+     - -18.0 ps (``lane_data[110]``)
+     - +15.7 ps (``lane_data[115]``)
    * - 4
      - SS
-     - 345.8 ps
-     - -13.2 ps (``lane_data[142]``)
-     - +18.4 ps (``lane_data[138]``)
+     - 339.7 ps
+     - -17.6 ps (``lane_data[142]``)
+     - +15.1 ps (``lane_data[129]``)
    * - 5
      - SS
-     - 344.2 ps
-     - -12.4 ps (``lane_data[161]``)
-     - +19.7 ps (``lane_data[166]``)
+     - 338.6 ps
+     - -17.8 ps (``lane_data[178]``)
+     - +16.8 ps (``lane_data[162]``)
    * - 6
      - SS
-     - 343.7 ps
-     - -13.5 ps (``lane_data[206]``)
-     - +19.0 ps (``lane_data[222]``)
+     - 334.8 ps
+     - -15.7 ps (``lane_data[201]``)
+     - +17.5 ps (``lane_data[221]``)
    * - 7
      - SS
-     - 345.6 ps
-     - -13.8 ps (``lane_sfm[7]``)
-     - +18.4 ps (``lane_data[249]``)
+     - 336.4 ps
+     - -16.8 ps (``lane_valid[7]``)
+     - +16.0 ps (``lane_data[243]``)
    * - 0
      - FF
-     - 221.9 ps
-     - -13.0 ps (``lane_data[14]``)
-     - +7.0 ps (``lane_data[25]``)
+     - 207.3 ps
+     - -9.6 ps (``lane_data[14]``)
+     - +9.0 ps (``lane_data[25]``)
    * - 1
      - FF
-     - 218.9 ps
-     - -11.6 ps (``lane_data[46]``)
-     - +6.4 ps (``lane_data[62]``)
+     - 204.8 ps
+     - -9.0 ps (``lane_data[46]``)
+     - +9.8 ps (``lane_data[62]``)
    * - 2
      - FF
-     - 215.1 ps
-     - -8.5 ps (``lane_data[82]``)
-     - +11.2 ps (``lane_sfm[2]``)
+     - 205.5 ps
+     - -8.4 ps (``lane_data[82]``)
+     - +11.0 ps (``lane_data[67]``)
    * - 3
      - FF
-     - 220.4 ps
-     - -11.3 ps (``lane_data[110]``)
-     - +7.7 ps (``lane_sfm[3]``)
+     - 206.6 ps
+     - -8.8 ps (``lane_data[110]``)
+     - +9.5 ps (``lane_data[100]``)
    * - 4
      - FF
-     - 217.5 ps
-     - -7.1 ps (``lane_data[142]``)
-     - +10.4 ps (``lane_data[158]``)
+     - 210.3 ps
+     - -8.5 ps (``lane_data[142]``)
+     - +9.4 ps (``lane_data[129]``)
    * - 5
      - FF
-     - 216.0 ps
-     - -6.7 ps (``lane_data[174]``)
-     - +11.1 ps (``lane_data[160]``)
+     - 209.3 ps
+     - -8.5 ps (``lane_data[178]``)
+     - +10.1 ps (``lane_data[162]``)
    * - 6
      - FF
-     - 215.6 ps
-     - -7.5 ps (``lane_data[206]``)
-     - +11.0 ps (``lane_data[222]``)
+     - 207.9 ps
+     - -8.3 ps (``lane_data[206]``)
+     - +9.8 ps (``lane_data[221]``)
    * - 7
      - FF
-     - 217.5 ps
-     - -7.3 ps (``lane_sfm[7]``)
-     - +10.3 ps (``lane_data[249]``)
+     - 209.9 ps
+     - -9.4 ps (``lane_valid[7]``)
+     - +8.1 ps (``lane_data[247]``)
 
 A negative figure is data that switches before its forwarded clock edge at the pins, a positive one
 after it. The forwarded-clock insertion counts from the core_clk port buffer's input, as the clock
@@ -286,14 +286,8 @@ simulation shifts a pattern through every chain of the routed netlist.
 Open items
 ----------
 
-Release 1.2 is not signed off. What is open at the block's boundary:
+What is open at the block's boundary:
 
-* Two port registers of beam 7 (``desc_port_valid`` and ``desc_ready``) are clocked 25.6 ps after
-  the mean register arrival at SS by the project's own report, against its 25 ps rule. The sign-off
-  command reads the same registers 24.9 ps from its mean, within its own bar of 47 ps, and setup and
-  hold of the west inputs are met in every corner and both modes.
-* 55 clock nets of the tree cross an SRAM column, where the project's own rule allows only the
-  flow's trunks. Clock-pin slew (28.5 ps at TT by the sign-off command) and skew are met with them.
 * The SRAM figures (timing, power, IR drop) rest on the memory's typical-only view, with 10% derates on its
   arcs and checks in place of the 5% on-chip variation, and its layout is the integrator's (see Views).
 

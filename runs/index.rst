@@ -282,8 +282,8 @@ standard cells without tap and end cells.
      - n/a
      - outlying port registers moved to nearby leaves; not kept
    * - ``clean-23``
-     - make signoff from a clean checkout of b972463: release 1.2
-     - +10.3
+     - make signoff from a clean checkout of b972463
+     - +20.2
      - +10.3 (lane trim)
      - 0
      - +13.0 (SS), +5.9 (FF); +0.9 (shift)
@@ -300,12 +300,59 @@ standard cells without tap and end cells.
      - n/a
      - clean checkout of 6b12168; its global route equalled trial-27's, so it was stopped for clean-23
 
+   * - ``trial-30``
+     - clock tree, from clean-23's 3_4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - region trunks before the tree; latest register 96 ps later; dropped
+   * - ``trial-31`` to ``trial-38``
+     - clock tree, from clean-23's 3_4 (trial-34 and trial-35 to global route)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (trial-34, trial-35)
+     - n/a
+     - the builder's tree split across the columns after it is built, step by step
+   * - ``trial-39``
+     - global route, from clean-23's 3_4; stopped in detailed routing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - flow of commit 3d6b755; clock spread 72.1 ps at SS at global route
+   * - ``trial-40``
+     - global route, from clean-23's 3_4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - moves kept within tree and level; 17 trunks, spread 79.5 ps; not kept
+   * - ``clean-24``
+     - make signoff from a clean checkout of 3d6b755: release 1.2
+     - +17.5
+     - +12.0 (lane trim)
+     - 0
+     - +11.6 (SS), +4.6 (FF); +4.5 (shift)
+     - 0
+     - 0
+     - 56,760 / 64.2% utilization
+
 Records: ``trial-01-02.rst``, ``route-03.rst``, ``route-04.rst``, ``route-05.rst``, ``clean-06.rst``,
 ``clean-08.rst``, ``trial-09-10.rst``, ``clean-12.rst``, ``trial-13-15.rst``, ``clean-16.rst``,
-``trial-17-20.rst``, ``clean-19.rst``, ``trial-21-29.rst``, ``clean-23.rst``. Trial-09 and trial-10 stopped at global route, where both
-corners are loaded, so their lane and hold figures are estimates. The slack figures of route-03, clean-06, clean-08, trial-13, trial-14, clean-16, clean-19, clean-21, trial-28 and clean-23 are the sign-off command's,
+``trial-17-20.rst``, ``clean-19.rst``, ``trial-21-29.rst``, ``clean-23.rst``, ``trial-30-40.rst``,
+``clean-24.rst``. Trial-09 and trial-10 stopped at global route, where both
+corners are loaded, so their lane and hold figures are estimates. The slack figures of route-03, clean-06, clean-08, trial-13, trial-14, clean-16, clean-19, clean-21, trial-28, clean-23 and clean-24 are the sign-off command's,
 on parasitics extracted from the routed layout. Route-04's and route-05's come from the flow's own
 clock report on the same kind of parasitics, since the sign-off command did not run on them (only
 its ``ir`` check on route-04). Clean-07 was stopped at the clock tree stage and decided nothing.
-``signoff.csv`` holds the figures that the sign-off command recorded from clean-23's build, in a
-second run once clean-23's views were committed (``clean-23.rst``).
+``signoff.csv`` holds the figures that the sign-off command recorded from clean-24's build, in a
+second run once clean-24's views were committed (``clean-24.rst``).

@@ -3,17 +3,17 @@ bowfin_sfa,bench_lane_symbols_per_cycle,8
 bowfin_sfa,bench_payload_fill_pct,100
 bowfin_sfa,bench_workload_end_ns,20903
 bowfin_sfa,bench_workload_start_ns,4643
-bowfin_sfa,cell_area_um2,9369.37
+bowfin_sfa,cell_area_um2,9378.72
 bowfin_sfa,core_area_um2,18298.5
 bowfin_sfa,die_area_um2,19502.2
 bowfin_sfa,excepted_endpoints,1112
 bowfin_sfa,exceptions,16
-bowfin_sfa,hold_slack_ns,0.000924
+bowfin_sfa,hold_slack_ns,0.003723
 bowfin_sfa,max_delays_ns,14.941
 bowfin_sfa,multicycles,-1
 bowfin_sfa,period_ns,0.941
-bowfin_sfa,power_mw,100.361
-bowfin_sfa,setup_slack_ns,0.010346
+bowfin_sfa,power_mw,100.268
+bowfin_sfa,setup_slack_ns,0.011999
 bowfin_sfa,synth_cells,49940
 bowfin_sfa,timed_endpoints,54310
-bowfin_sfa,wire_length_um,305218
+bowfin_sfa,wire_length_um,304856

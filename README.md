@@ -7,43 +7,41 @@ phase. One capacity-unit counter drives all beams, and each beam fits its frames
 or fills with dummy capacity units. It is one flat block in ASAP7 with eight 128x64 two-port SRAMs,
 running at 1.0625 GHz (941 ps) and carrying one symbol per beam per cycle, 8.5 Gsym/s in all.
 
-<img src="runs/clean-23-final.png" width="280" alt="final placement, clean-23: registers by unit (input blue, queue green, insertion and lanes orange, scheduler red, AHB registers purple), SRAMs black with the crossings between them">
+<img src="runs/clean-24-final.png" width="280" alt="final placement, clean-24: registers by unit (input blue, queue green, insertion and lanes orange, scheduler red, AHB registers purple), SRAMs black with the crossings between them">
 
-**Release 1.2 holds the flow of commit b972463, run clean-23, and it is not signed off.** `make
-signoff` from a clean checkout of b972463 went from synthesis to GDS, the hand-off views, every
-check of the sign-off command in both modes and the project's own scripts. Release 1.2 stands the
-SRAMs of each column 5.28 um apart, where M2 and M4 cross the column, and copies every clock gate
-whose registers stand on both sides of a column (see the plan, Floorplan and Clock tree). That
-brought the clock-pin slew, core_clk skew and setup within their targets. The committed views,
-lane table, pending list and recorded figures come from clean-23's build. In a second run of the
-sign-off command on that build, with those files committed, it gave SIGNOFF PASS. Two of the own
-clock report's rules still miss: two port registers stand 25.6 ps from the mean against 25 ps, and
-55 clock nets of the tree builder's own cross an SRAM column, where only the flow's trunks may (see
-Open items). These stand in `signoff/pending`, so the release is not signed off, and `signoff run
---release` was not run. The layout has not yet been rebuilt from a clean checkout of the commit
-that holds the views. The RTL is frozen (see the plan, RTL freeze). Release 1.1 (the flow of commit
-aa016e6, its files in 97b3a7e, runs clean-19 and clean-21) and release 1.0 (commit 78d3b7a, run
-clean-16) build from their commits.
+**Release 1.2 is the flow of commit 3d6b755, run clean-24, with its views from commit 4062631 and
+its recorded figures from the commit after it.** `make signoff` from a clean checkout of 3d6b755
+went from synthesis to GDS, the hand-off views, every check of the sign-off command in both modes
+and the project's own scripts, and every own script passed. The sign-off command failed there only
+on `rebuilt`, because that commit still held clean-23's timing views. With clean-24's views
+committed and nothing left pending, the sign-off command gave SIGNOFF PASS on the same build in a
+run with `--record` (`runs/clean-24.rst`). The layout has not been rebuilt from a clean checkout of
+the commit that holds the views. Release 1.2 stands the SRAMs of each column 5.28 um apart, where M2
+and M4 cross the column, and keeps every clock net within the region between the columns, but for
+ten trunks through the crossings (see the plan, Floorplan and Clock tree). The RTL is frozen (see
+the plan, RTL freeze). Release 1.1 (the flow of commit aa016e6, its files in 97b3a7e, runs clean-19
+and clean-21) and release 1.0 (commit 78d3b7a, run clean-16) build from their commits.
 
 | target (SS, 0.63 V, 100 C, with OCV) | specification | measured | run |
 |---|---|---|---|
-| core_clk period, setup | 941 ps, 28 ps uncertainty | +10.3 ps at SS, +18.8 ps at FF, both modes | clean-23 |
-| hold, SS and FF | 8 ps uncertainty | +13.0 ps at SS, +5.9 ps at FF; shift mode +0.9 ps at SS, +2.7 ps at FF | clean-23 |
-| core_clk skew | 80 ps | 70.8 ps at SS, 46.4 ps at FF (own script) | clean-23 |
-| insertion delay, sinks and fwd_clk pins | 350 ps | 346.8 ps at SS, 221.9 ps at FF, from the core_clk port buffer's input (own script) | clean-23 |
-| lane data to its forwarded clock | within 35 ps at SS and FF | every lane within 19.7 ps at SS and 13.0 ps at FF (`views/lane_timing.csv`) | clean-23 |
-| lane-to-lane forwarded clocks | 150 ps | 3.1 ps at SS | clean-23 |
-| port registers against their mean | 25 ps | 25.6 ps at SS on 2 registers, missed; 19.8 ps at FF | clean-23 |
-| SRAM clock pins against their input registers | 40 ps | 39.2 ps at SS | clean-23 |
-| clock-pin slew at TT | 60 ps | 28.5 ps (sign-off command), 37.1 ps at most on every clock-tree pin (own script) | clean-23 |
-| signal slew | 320 ps | 289 ps | clean-23 |
-| SLVT share of cells | 28% or less | 14.1% | clean-23 |
-| outline, utilization | 1.4 to 1, 52% at start; die area goal 19,510 um2 or less | core 114.48 x 159.84 um (1.40), die 118.80 x 164.16 um = 19,502 um2; 64.1% final | clean-23 |
-| placed cells | about 49,000 | 49,940 after synthesis, 56,610 final | clean-23 |
-| signal routing | M1 to M7 | M2 to M7, no overflow, no violation after routing | clean-23 |
-| static IR drop | 2.5% per rail | 2.03% (3.5 mW a SRAM, an estimate) | clean-23 |
+| core_clk period, setup | 941 ps, 28 ps uncertainty | +12.0 ps at SS on a lane output and +17.5 ps on register paths, +19.0 ps at FF, both modes | clean-24 |
+| hold, SS and FF | 8 ps uncertainty | +11.6 ps at SS, +4.6 ps at FF; shift mode +4.5 ps at SS, +3.7 ps at FF | clean-24 |
+| core_clk skew | 80 ps | 69.4 ps at SS, 44.7 ps at FF (own script) | clean-24 |
+| insertion delay, sinks and fwd_clk pins | 350 ps | 339.7 ps at SS, 210.3 ps at FF, from the core_clk port buffer's input (own script) | clean-24 |
+| lane data to its forwarded clock | within 35 ps at SS and FF | every lane within 18.4 ps at SS and 11.0 ps at FF (`views/lane_timing.csv`) | clean-24 |
+| lane-to-lane forwarded clocks | 150 ps | 8.8 ps at SS | clean-24 |
+| port registers against their mean | 25 ps | 20.2 ps at SS, 15.3 ps at FF (own script); 19.2 ps at SS (sign-off command) | clean-24 |
+| SRAM clock pins against their input registers | 40 ps | 31.4 ps at SS | clean-24 |
+| clock nets across an SRAM column | only the flow's own trunks | 0 others; 10 trunks, each between two SRAMs | clean-24 |
+| clock-pin slew at TT | 60 ps | 30.4 ps (sign-off command), 43.2 ps at most on every clock-tree pin (own script) | clean-24 |
+| signal slew | 320 ps | 312 ps | clean-24 |
+| SLVT share of cells | 28% or less | 14.05% | clean-24 |
+| outline, utilization | 1.4 to 1, 52% at start; die area goal 19,510 um2 or less | core 114.48 x 159.84 um (1.40), die 118.80 x 164.16 um = 19,502 um2; 64.2% final | clean-24 |
+| placed cells | about 49,000 | 49,940 after synthesis, 56,760 final | clean-24 |
+| signal routing | M1 to M7 | M2 to M7, no overflow, no violation after routing | clean-24 |
+| static IR drop | 2.5% per rail | 2.03% (3.5 mW a SRAM, an estimate) | clean-24 |
 | throughput | 8 lane symbols a cycle, 100% payload fill | 8.0 and 100 | bench `workload` |
-| mutants | (sign-off bar 85%) | 96.7% (sign-off command); one survivor | clean-23 |
+| mutants | (sign-off bar 85%) | 96.7% (sign-off command); one survivor | clean-24 |
 
 Figures that involve the SRAMs rest on their typical-only Liberty view and are estimates. The run
 records are in `runs/` (`index.rst` is the table of runs); the integration notes are in
@@ -99,7 +97,7 @@ figure that missed, and each was seen to fail once on a bad input:
 | script | holds | seen to fail on |
 |---|---|---|
 | `flow/check_floorplan.tcl` | on the placed design: utilization 50 to 70%, die area at most 19,510 um2, core aspect about 1.4, SRAM places, orientations and keep-outs, crossings of at least 5 um with no rows between stacked SRAMs, pin sides and order, scan flops and chains, routing layers; it also reports each unit's registers outside its band and the nets across each column | clean-08's placed database: `MISS die area` at 20,015 um2; clean-19's: six crossings of 0.96 um |
-| `signoff/scripts/clock_report.tcl` | insertion 350 ps, skew 80 ps, lane-to-lane 150 ps, port registers 25 ps, SRAM clock pins 40 ps, clock-pin slew 60 ps at TT, no clock net across an SRAM column but the flow's own trunks (listed with wire length against span) | trial-13's final database: skew 88.1 ps, slew 66.5 ps; clean-19's: 167 clock nets across a column |
+| `signoff/scripts/clock_report.tcl` | insertion 350 ps, skew 80 ps, lane-to-lane 150 ps, port registers 25 ps, SRAM clock pins 40 ps, clock-pin slew 60 ps at TT, no clock net across an SRAM column but the flow's own trunks (listed with wire length against span), and no trunk routed over an SRAM | trial-13's final database: skew 88.1 ps, slew 66.5 ps; clean-19's: 167 clock nets across a column; clean-23's with `delaynet_44_core_clk` renamed to a trunk: 1 trunk over an SRAM |
 | `signoff/scripts/lane_table.tcl` | every lane within +-35 ps of its forwarded clock at SS and FF; writes `views/lane_timing.csv` | trial-13's parasitics with `lane_data[0]`'s port net capacitance multiplied by 40: lane 0 at +40.1 ps at SS |
 | `signoff/scripts/cell_mix.tcl` | SLVT share at most 28% | trial-13's database with every LVT cell swapped to SLVT: 100% |
 | `signoff/scripts/scan_shift.sh` | a pattern shifted through every chain of the routed netlist | trial-13's database with one flop's SE tied low: 176 of 4,441 bits wrong |
@@ -111,18 +109,18 @@ The bad inputs were made by hand from the named databases and files and are not 
 
 ## Open items
 
-- Port registers (pending). Two port registers of beam 7 (`desc_port_valid` and `desc_ready`) stand
-  25.6 ps after the mean register arrival at SS against 25 ps. The free placement left them in the
-  channel, 56 um from their pins, on a leaf that reads 11.6 ps later routed than at the tree's
-  placement estimate, where the flow sees them 14 ps from the mean. A step that moves outlying port
-  registers to a nearby leaf at the tree stage did not reach them (trial-29) and is not in the flow.
-- Clock nets across the SRAM columns (pending). The own clock report allows only the flow's own
-  trunks across a column, and 55 nets of the tree builder cross one, the worst with 31.5 um of wire
-  for 16.3 um of span, because the builder clusters sinks on both sides of a column into one leaf.
-  Clean-19 had 167, the worst with 98.6 um for 32.9 um. Building each side's tree below a trunk of
-  its own made the latest register 48 ps later (trial-23). Slew and skew meet their targets with
-  these nets. Holding every unit in its band with placement regions was worse in every clock figure
-  and doubled the nets across column A (trial-21), so the placer stays free (`runs/trial-21-29.rst`).
+- The clock tree stage's steps that keep the tree within the regions between the SRAM columns have
+  known faults, which the design review lists as G1 to G8 with what each needs. The moves treat the
+  register tree and the clock-gate tree as one, so some moved branches stand a buffer or two
+  shallower or deeper than their neighbours. Some trunks carry one load, and one trunk copy feeds
+  another through the same crossing and back. SRAM taps may hang on the clock-gate tree's delay
+  nets. A version that keeps each move within its tree and level (trial-40) left 17 trunks and a
+  later SRAM tap, and is not in the flow (`runs/trial-30-40.rst`). Clean-24's figures above are
+  measured on the routed layout with these faults in it.
+- Port registers. 528 of the 666 port registers stand behind the input stages' clock gates, and the
+  flow does not place them by their clock arrival. The own clock report holds all of them to 25 ps
+  (20.2 ps at SS in clean-24). The architecture's leaves of equal depth for port registers are
+  neither built nor checked: a gated port register stands at another depth than an ungated one.
 - One mutant survives the sign-off command's mutant check: beam 4's take-upper condition
   (`slot_data & playing_symbols & ~ended`) stuck at 1. It differs in one slot only, the first header
   slot after an early anchor that cuts a frame after an odd number of its slots. The frame queue
