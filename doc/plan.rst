@@ -433,7 +433,8 @@ the mouth of a crossing, below which the tree builder built each region's tree (
 trial-21's placement, trial-30 on the release placement). The builder then built a tree of its own
 to the trunk buffers, as it does to any sink, and balanced every branch to the latest: the latest
 register came 48 ps (trial-23) and 96 ps (trial-30) later than with one tree. Splitting the
-builder's own tree after the fact keeps its depth and balance.
+builder's own tree after the fact keeps its balance far better (trial-39 at global route: 72.1 ps of
+spread at SS against release 1.2's 71.9 ps before the split).
 
 Port registers
 ~~~~~~~~~~~~~~

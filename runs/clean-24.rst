@@ -38,6 +38,11 @@ We then committed the built Liberty views and the lane table with an empty pendi
 
     SIGNOFF PASS bowfin_sfa: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 
+On a checkout of commit 3b9b760, which holds those figures, the release run on the same build
+gave::
+
+    SIGNOFF PASS bowfin_sfa: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
 The own clock report of that commit, which also fails a ``clock_trunk_*`` net with a routed segment
 over an SRAM, passed on the same build at SS, FF and TT in both modes. The lock check is not
 applicable in a clone with nothing beside it that holds the locked limits.
@@ -183,4 +188,5 @@ The ten trunk nets over the whole core, each through a crossing between two SRAM
 .. image:: clean-24-trunks.png
    :width: 280
 
-Not run: a rebuild from a clean checkout of the commit that holds clean-24's views.
+Not run to the end at this record: a rebuild from a clean checkout of the commit that holds
+clean-24's views (clean-25, started from 3b9b760).

@@ -9,18 +9,18 @@ running at 1.0625 GHz (941 ps) and carrying one symbol per beam per cycle, 8.5 G
 
 <img src="runs/clean-24-final.png" width="280" alt="final placement, clean-24: registers by unit (input blue, queue green, insertion and lanes orange, scheduler red, AHB registers purple), SRAMs black with the crossings between them">
 
-**Release 1.2 is the flow of commit 3d6b755, run clean-24, with its views from commit 4062631 and
-its recorded figures from the commit after it.** `make signoff` from a clean checkout of 3d6b755
-went from synthesis to GDS, the hand-off views, every check of the sign-off command in both modes
-and the project's own scripts, and every own script passed. The sign-off command failed there only
-on `rebuilt`, because that commit still held clean-23's timing views. With clean-24's views
-committed and nothing left pending, the sign-off command gave SIGNOFF PASS on the same build in a
-run with `--record` (`runs/clean-24.rst`). The layout has not been rebuilt from a clean checkout of
-the commit that holds the views. Release 1.2 stands the SRAMs of each column 5.28 um apart, where M2
-and M4 cross the column, and keeps every clock net within the region between the columns, but for
-ten trunks through the crossings (see the plan, Floorplan and Clock tree). The RTL is frozen (see
-the plan, RTL freeze). Release 1.1 (the flow of commit aa016e6, its files in 97b3a7e, runs clean-19
-and clean-21) and release 1.0 (commit 78d3b7a, run clean-16) build from their commits.
+**Release 1.2 is signed off: the flow of commit 3d6b755, run clean-24, with its views from commit
+4062631 and its recorded figures from commit 3b9b760.** `make signoff` from a clean checkout of
+3d6b755 went from synthesis to GDS, the hand-off views, every check of the sign-off command in both
+modes and the project's own scripts, and every own script passed. The sign-off command failed there
+only on `rebuilt`, because that commit still held clean-23's timing views. With clean-24's views
+committed and nothing left pending, the sign-off command gave SIGNOFF PASS on the same build, first
+with `--record` and then, on a checkout of 3b9b760, with `--release` (29 checks passed;
+`runs/clean-24.rst`). Release 1.2 stands the SRAMs of each column 5.28 um apart, where M2 and M4
+cross the column, and keeps every clock net within the region between the columns, but for ten
+trunks through the crossings (see the plan, Floorplan and Clock tree). The RTL is frozen (see the
+plan, RTL freeze). Release 1.1 (the flow of commit aa016e6, its files in 97b3a7e, runs clean-19 and
+clean-21) and release 1.0 (commit 78d3b7a, run clean-16) build from their commits.
 
 | target (SS, 0.63 V, 100 C, with OCV) | specification | measured | run |
 |---|---|---|---|
