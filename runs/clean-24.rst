@@ -188,5 +188,9 @@ The ten trunk nets over the whole core, each through a crossing between two SRAM
 .. image:: clean-24-trunks.png
    :width: 280
 
-Not run to the end at this record: a rebuild from a clean checkout of the commit that holds
-clean-24's views (clean-25, started from 3b9b760).
+Clean-25 is ``make signoff NUM_CORES=8 JOBS=8`` from a clean checkout of 3b9b760, which holds
+clean-24's views and recorded figures, with an empty HOME. Every database from placement to the
+final one is byte for byte clean-24's (``3_4`` to ``5_3`` and the final DEF by checksum), and
+``strmcmp`` finds no difference between the two GDS files, which differ only in their time stamps.
+Its sign-off run passed ``rebuilt`` (4 of 4) and every check up to ``ir``, and was stopped there,
+before its verdict and the own scripts, to end the session.

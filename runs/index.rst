@@ -299,7 +299,6 @@ standard cells without tap and end cells.
      - 0
      - n/a
      - clean checkout of 6b12168; its global route equalled trial-27's, so it was stopped for clean-23
-
    * - ``trial-30``
      - clock tree, from clean-23's 3_4
      - n/a
@@ -345,6 +344,15 @@ standard cells without tap and end cells.
      - 0
      - 0
      - 56,760 / 64.2% utilization
+   * - ``clean-25``
+     - make signoff from a clean checkout of 3b9b760, stopped in the sign-off run
+     - as clean-24
+     - as clean-24
+     - 0
+     - as clean-24
+     - 0
+     - 0
+     - databases byte for byte clean-24's; rebuilt passed; no verdict
 
 Records: ``trial-01-02.rst``, ``route-03.rst``, ``route-04.rst``, ``route-05.rst``, ``clean-06.rst``,
 ``clean-08.rst``, ``trial-09-10.rst``, ``clean-12.rst``, ``trial-13-15.rst``, ``clean-16.rst``,

@@ -16,11 +16,13 @@ modes and the project's own scripts, and every own script passed. The sign-off c
 only on `rebuilt`, because that commit still held clean-23's timing views. With clean-24's views
 committed and nothing left pending, the sign-off command gave SIGNOFF PASS on the same build, first
 with `--record` and then, on a checkout of 3b9b760, with `--release` (29 checks passed;
-`runs/clean-24.rst`). Release 1.2 stands the SRAMs of each column 5.28 um apart, where M2 and M4
-cross the column, and keeps every clock net within the region between the columns, but for ten
-trunks through the crossings (see the plan, Floorplan and Clock tree). The RTL is frozen (see the
-plan, RTL freeze). Release 1.1 (the flow of commit aa016e6, its files in 97b3a7e, runs clean-19 and
-clean-21) and release 1.0 (commit 78d3b7a, run clean-16) build from their commits.
+`runs/clean-24.rst`). A rebuild from a clean checkout of 3b9b760 (clean-25) reproduced clean-24's
+databases byte for byte, and its sign-off run passed `rebuilt` but was stopped before its verdict.
+Release 1.2 stands the SRAMs of each column 5.28 um apart, where M2 and M4 cross the column, and
+keeps every clock net within the region between the columns, but for ten trunks through the
+crossings (see the plan, Floorplan and Clock tree). The RTL is frozen (see the plan, RTL freeze).
+Release 1.1 (the flow of commit aa016e6, its files in 97b3a7e, runs clean-19 and clean-21) and
+release 1.0 (commit 78d3b7a, run clean-16) build from their commits.
 
 | target (SS, 0.63 V, 100 C, with OCV) | specification | measured | run |
 |---|---|---|---|
