@@ -7,7 +7,7 @@ first review of the plan, and S1 to S6 from a second reading of the fixed plan. 
 reading of release 1.2's floorplan and clock plan against the requirements, on trial-24's and
 trial-26's databases, before its first routed run. G1 to G8 come from a reading of the clock
 regions (the plan, Clock regions and Port registers) against the requirements, on trial-39's
-databases while clean-24 was being routed, and most of them are still open. Each other fault was fixed in
+databases while clean-24 was being routed; G1 to G4 are still open in whole or in part. Each other fault was fixed in
 the plan or the interface specification before the RTL was written, and each has a test or a run that
 shows the fix. Bench runs are named by their ``+test`` argument.
 
@@ -296,8 +296,10 @@ copies share clock, enable and test enable, and no moved register missed hold be
      - SRAM clock taps may hang on the clock-gate tree's delay nets (SRAMs 2, 4 and 6 in trial-39, up
        to 39 um from the tap's driver), and a fallback tap is taken without a warning
      - moderate
-     - open. Trial-40 takes register-tree taps only, and SRAM 0 then had no tap within 35 ps
-     - SRAM offsets in clean-24's own clock report
+     - the stage now prints a warning on the SRAM's line when it takes the fallback tap (none in
+       clean-24's tree). Taps on the clock-gate tree's delay nets are open: trial-40 takes
+       register-tree taps only, and SRAM 0 then had no tap within 35 ps
+     - SRAM offsets in clean-24's own clock report; the stage's SRAM lines
    * - G5
      - The change rested on estimates alone and its record was incomplete
      - moderate
@@ -308,18 +310,25 @@ copies share clock, enable and test enable, and no moved register missed hold be
        ``clkbuf_*`` or ``delaybuf_*`` are judged, so the hierarchical delay buffers ahead of some clock
        gates are never looked at. The count never stops the stage
      - minor
-     - open; the own clock report traces every clock net from the clock ports
-     - own clock report in clean-24
+     - fixed: the stage's closing check traces every clock net from the core_clk and hclk pins with
+       the own clock report's procedures (``signoff/scripts/sram_columns.tcl``, which the floorplan
+       check also uses for its net counts), and stops the stage on any crossing outside the designed
+       trunks
+     - the check, cut from the stage, stops on clean-23's tree database with 55 clock nets across a
+       column; on clean-25's placement the stage passes it (0 of 2,757 clock nets, 13 designed
+       trunks) and writes a tree database byte for byte clean-25's
    * - G7
      - A trunk copy's name drops the escapes of its driver's name, so a copy of a hierarchical buffer
        would get raw brackets and a slash
      - minor
-     - open; clean-24's copies are all of top-level buffers
-     - none
+     - fixed: each run of brackets, dots, slashes and escapes in the driver's name becomes one
+       underscore
+     - clean-24's ten copies are all of top-level buffers, so their names, and the tree database,
+       are unchanged; no hierarchical buffer has been copied yet
    * - G8
      - The search for a nearby register at each SRAM pin is left from the old tap choice and stops the
        stage when it finds none, and comments still describe the old choice
      - minor
-     - open
-     - none
+     - fixed: the search and its stop are gone, and the comment describes the tap by arrival
+     - the tree database from clean-25's placement is byte for byte clean-25's
 

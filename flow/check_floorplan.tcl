@@ -1,6 +1,7 @@
 # Floorplan and scan targets, held against a placed database and the flow settings
 
 source [file join [file dirname [info script]] scripts load.tcl]
+source signoff/scripts/sram_columns.tcl
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -199,29 +200,15 @@ foreach unit [lsort [dict keys $registers]] {
   puts [format "FIGURE registers_outside_band %-20s %5d of %5d" $unit $count [dict get $registers $unit]]
 }
 set crossing_nets [lrepeat [llength $column_boxes] 0]
+set signal_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
+  if {[$net getSigType] ni {POWER GROUND}} {
+    lappend signal_nets $net
   }
-  set xs {}
-  set ys {}
-  foreach term [concat [$net getITerms] [$net getBTerms]] {
-    set box [$term getBBox]
-    lappend xs [$box xCenter]
-    lappend ys [$box yCenter]
-  }
-  if {[llength $xs] < 2} {
-    continue
-  }
-  set index 0
-  foreach box $column_boxes {
-    lassign $box x0 y0 x1 y1
-    if {[tcl::mathfunc::min {*}$xs] < $x0 && [tcl::mathfunc::max {*}$xs] > $x1
-        && [tcl::mathfunc::min {*}$ys] <= $y1 && [tcl::mathfunc::max {*}$ys] >= $y0} {
-      lset crossing_nets $index [expr {[lindex $crossing_nets $index] + 1}]
-    }
-    incr index
-  }
+}
+foreach crossing [column_crossings $signal_nets $column_boxes] {
+  set index [lindex $crossing 0]
+  lset crossing_nets $index [expr {[lindex $crossing_nets $index] + 1}]
 }
 foreach count $crossing_nets name {A B} {
   puts "FIGURE nets_across_column_$name $count"

@@ -111,7 +111,8 @@ $(DETAIL_PLACED_ODB): $(GLOBAL_PLACED_ODB) constraints/func.sdc $(FLOW_SCRIPTS)/
 $(PLACED_ODB): $(DETAIL_PLACED_ODB) constraints/func.sdc $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/scan_chains.tcl
 	$(OPENROAD_STAGE) $(FLOW_SCRIPTS)/scan_chains.tcl 2>&1 | tee $(FLOW_LOGS)/3_4_scan_chains.log
 
-$(CTS_ODB): $(PLACED_ODB) constraints/func.sdc $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/clock_tree.tcl
+$(CTS_ODB): $(PLACED_ODB) constraints/func.sdc $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/clock_tree.tcl \
+		signoff/scripts/sram_columns.tcl
 	$(OPENROAD_STAGE) $(FLOW_SCRIPTS)/clock_tree.tcl 2>&1 | tee $(FLOW_LOGS)/4_1_cts.log
 
 $(FORWARD_ODB): $(CTS_ODB) constraints/func.sdc $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/forward_clocks.tcl

@@ -10,47 +10,17 @@ set_flow_dont_use
 set block [ord::get_db_block]
 
 # The tree builder puts the SRAMs on a macro tree of their own, clocked well before their
-# registers. Their clock pins come off before the tree and go back on the leaf of the nearest
-# ungated register of their own queue after it, which keeps them within 40 ps of that register.
-set sram_clocks {}
+# registers. Their clock pins come off before the tree, and each SRAM gets a clock buffer of its own
+# after it, tapped from the tree by the arrivals of its input registers (below).
+set srams {}
 foreach sram [$block getInsts] {
   if {![[$sram getMaster] isBlock]} {
     continue
   }
-  regexp {^(.*u_queue)} [$sram getName] -> queue
   foreach pin {wclk rclk} {
-    set iterm [$sram findITerm $pin]
-    set net [$iterm getNet]
-    set box [$sram getBBox]
-    set pin_box [$iterm getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set east_pins [expr {$x > ([$box xMin] + [$box xMax]) / 2}]
-    set nearest ""
-    set best 1e12
-    foreach load [$net getITerms] {
-      set flop [$load getInst]
-      if {![string match SDFH* [[$flop getMaster] getName]] || [string first $queue [$flop getName]] != 0} {
-        continue
-      }
-      lassign [$flop getLocation] flop_x flop_y
-      # Only registers on the side of the SRAM that its clock pins face, so that the SRAM's clock
-      # buffer taps a tree on that side
-      if {$east_pins ? $flop_x < [$box xMax] : $flop_x > [$box xMin]} {
-        continue
-      }
-      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-      if {$distance < $best} {
-        set best $distance
-        set nearest $flop
-      }
-    }
-    if {$nearest eq ""} {
-      error "no ungated register of $queue on the clock of [$sram getName]/$pin"
-    }
-    dict set sram_clocks [$sram getName] $pin [$nearest getName]
-    $iterm disconnect
+    [$sram findITerm $pin] disconnect
   }
+  lappend srams [$sram getName]
 }
 
 # Each lane's 34 registers and its forwarded clock buffer come off the tree too. After the tree
@@ -483,7 +453,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
     } else {
       set x [expr {$x1 + [dbu 1.5]}]
     }
-    set copy_name "clock_trunk_[string map {\\ {}} [$buffer getName]]_$trunk_copies"
+    # A hierarchical buffer's name holds escaped brackets, dots and slashes: the copy, a top-level
+    # cell, takes each as an underscore.
+    set copy_name "clock_trunk_[regsub -all {[][\\/.]+} [$buffer getName] _]_$trunk_copies"
     set copy [odb::dbInst_create $block $master $copy_name]
     [$copy findITerm A] connect [[$buffer findITerm A] getNet]
     set copy_net [odb::dbNet_create $block "${copy_name}_net"]
@@ -583,7 +555,7 @@ proc remove_clock_buffer {buffer} {
 # them after the latest register is taken only when no other keeps them within 35 ps of their
 # registers (trial-24 had one SRAM 13 ps after the latest register).
 set mux_name [[$block findInst u_core_clock_mux/u_mux] getName]
-dict for {sram pins} $sram_clocks {
+foreach sram $srams {
   set arrivals {}
   foreach register [get_fanin -to [get_pins "$sram/*_in*"] -startpoints_only -only_cells -flat] {
     set clock [get_pins -quiet [get_full_name $register]/CLK]
@@ -656,12 +628,15 @@ dict for {sram pins} $sram_clocks {
       set kept_fallback $candidate
     }
   }
+  set fallback ""
   if {$kept eq ""} {
     set kept $kept_fallback
+    set fallback ", WARNING: no tap within 35 ps of every input register and not after the\
+      latest register; the nearest to its registers is taken"
   }
   set pin_arrival [hang_sram_clock $beam $macro $kept $x $pin_y]
-  puts [format "%s on %s at %.1f ps, %d input registers at %.1f to %.1f ps" $sram [$kept getName] \
-    $pin_arrival [llength $arrivals] $earliest $last]
+  puts [format "%s on %s at %.1f ps, %d input registers at %.1f to %.1f ps%s" $sram [$kept getName] \
+    $pin_arrival [llength $arrivals] $earliest $last $fallback]
 }
 
 # Lane leaves are the earliest sinks. Their target lies 58 ps before the latest register at the
@@ -893,13 +868,31 @@ catch {report_clock_latency}
 report_worst_slack -max
 report_worst_slack -min
 
-# Tree nets still across a column after the last legalization
-set still {}
-dict for {name entry} $tree_nets {
-  if {[crossed_column [net_points [lindex $entry 0]]] ne ""} {
-    lappend still $name
+# Clock nets across a column after the last legalization, by the own clock report's rule: every
+# net traced from the clock pins, whatever made it. Only the designed trunks may cross, and any
+# other stops the stage.
+source signoff/scripts/sram_columns.tcl
+set clock_nets [clock_nets_from_ports $block]
+set columns [sram_columns $block]
+if {[dict size $clock_nets] == 0 || [llength $columns] == 0} {
+  error "column crossings not counted: [dict size $clock_nets] clock nets, [llength $columns] SRAM columns"
+}
+set designed 0
+set undesigned {}
+foreach crossing [column_crossings [dict keys $clock_nets] $columns] {
+  lassign $crossing column net_name net span pins
+  if {[designed_trunk $net_name]} {
+    incr designed
+  } else {
+    lappend undesigned $net_name
+    puts [format "clock net %s: %d pins across column %d, %.1f um of span" $net_name $pins $column \
+      [microns_of $span]]
   }
 }
-puts "tree nets across a column at the end of the stage: [llength $still] ($still)"
+puts "clock nets across a column at the end of the stage: [llength $undesigned] of\
+  [dict size $clock_nets], besides $designed designed trunks"
+if {[llength $undesigned] > 0} {
+  error "[llength $undesigned] clock nets cross an SRAM column outside the designed trunks"
+}
 
 write_db $build/4_1_cts.odb

@@ -2,6 +2,7 @@
 # Run: ODB=... PARASITICS=file.spef CORNER=SS|FF|TT openroad -no_init -no_splash -exit signoff/scripts/clock_report.tcl
 
 source [file join [file dirname [info script]] corner.tcl]
+source [file join [file dirname [info script]] sram_columns.tcl]
 set corner $::env(CORNER)
 if {[catch {load_corner $corner} message]} {
   puts "clock_report: $message"
@@ -15,10 +16,6 @@ set lane_spread_limit 150.0
 set port_register_limit 25.0
 set sram_register_limit 40.0
 set slew_limit 60.0
-
-# Clock nets that may cross an SRAM column: the port buffer's wire to the clock mux, the lanes'
-# feed and any trunk of the flow's own
-set column_trunks {clock_trunk_* core_clk_port_buffer_net lane_clock_*}
 
 set failures {}
 
@@ -257,58 +254,9 @@ if {$corner eq "TT"} {
 set block [ord::get_db_block]
 set units [$block getDefUnits]
 
-# We trace the clock nets from the core_clk and hclk pins through every cell whose output net has
-# the CLOCK signal type, clock gates included. The signal type alone also marks the scan_clk nets
-# ahead of the clock muxes, and one of them crosses the eastern column.
-set clock_nets {}
-set pending {}
-foreach port {core_clk hclk} {
-  set bterm [$block findBTerm $port]
-  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-    lappend pending [$bterm getNet]
-  }
-}
-while {[llength $pending] > 0} {
-  set net [lindex $pending end]
-  set pending [lrange $pending 0 end-1]
-  if {[dict exists $clock_nets $net]} {
-    continue
-  }
-  dict set clock_nets $net 1
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal]} {
-      continue
-    }
-    foreach output [[$load getInst] getITerms] {
-      set next [$output getNet]
-      if {[$output isOutputSignal] && $next ne "NULL" && [$next getSigType] eq "CLOCK"} {
-        lappend pending $next
-      }
-    }
-  }
-}
-
-# SRAM columns, west to east
-set sram_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
-    set box [$inst getBBox]
-    lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set columns {}
-foreach box [lsort -integer -index 0 $sram_boxes] {
-  lassign $box x0 y0 x1 y1
-  set last [lindex $columns end]
-  if {[llength $columns] > 0 && $x0 < [lindex $last 2]} {
-    lassign $last column_x0 column_y0 column_x1 column_y1 count
-    set last [list $column_x0 [expr {min($column_y0, $y0)}] [expr {max($column_x1, $x1)}] \
-      [expr {max($column_y1, $y1)}] [incr count]]
-    lset columns end $last
-  } else {
-    lappend columns [list $x0 $y0 $x1 $y1 1]
-  }
-}
+set clock_nets [clock_nets_from_ports $block]
+set sram_boxes [sram_boxes $block]
+set columns [sram_columns $block]
 puts "clock_report: [dict size $clock_nets] clock nets of core_clk and hclk, [llength $sram_boxes] SRAMs in [llength $columns] columns"
 set column_names {}
 foreach column $columns {
@@ -393,28 +341,9 @@ proc segments_over_srams {net} {
 
 # Nets with pins west and east of a column, within its height
 set crossings {}
-foreach net [dict keys $clock_nets] {
-  set xs {}
-  set ys {}
-  foreach term [concat [$net getITerms] [$net getBTerms]] {
-    set box [$term getBBox]
-    lappend xs [$box xCenter]
-    lappend ys [$box yCenter]
-  }
-  if {[llength $xs] < 2} {
-    continue
-  }
-  set pins_x0 [tcl::mathfunc::min {*}$xs]
-  set pins_x1 [tcl::mathfunc::max {*}$xs]
-  set pins_y0 [tcl::mathfunc::min {*}$ys]
-  set pins_y1 [tcl::mathfunc::max {*}$ys]
-  foreach column $columns name $column_names {
-    lassign $column x0 y0 x1 y1
-    if {$pins_x0 < $x0 && $pins_x1 > $x1 && $pins_y0 <= $y1 && $pins_y1 >= $y0} {
-      set span [expr {$pins_x1 - $pins_x0 + $pins_y1 - $pins_y0}]
-      lappend crossings [list $name [$net getName] $net $span [llength $xs]]
-    }
-  }
+foreach crossing [column_crossings [dict keys $clock_nets] $columns] {
+  lset crossing 0 [lindex $column_names [lindex $crossing 0]]
+  lappend crossings $crossing
 }
 
 # One line a crossing, longest detours first in each column
@@ -433,13 +362,7 @@ set worst ""
 set worst_ratio 0.0
 foreach row $rows {
   lassign $row name net_name route span pins ratio net
-  set designed 0
-  foreach pattern $column_trunks {
-    if {[string match $pattern $net_name]} {
-      set designed 1
-      break
-    }
-  }
+  set designed [designed_trunk $net_name]
   if {[llength $route] == 0} {
     set length_text "no route"
     lappend unrouted $net_name
