@@ -43,7 +43,7 @@ release 1.0 (commit 78d3b7a, run clean-16) build from their commits.
 | signal routing | M1 to M7 | M2 to M7, no overflow, no violation after routing | clean-24 |
 | static IR drop | 2.5% per rail | 2.03% (3.5 mW a SRAM, an estimate) | clean-24 |
 | throughput | 8 lane symbols a cycle, 100% payload fill | 8.0 and 100 | bench `workload` |
-| mutants | (sign-off bar 85%) | 96.7% (sign-off command); one survivor | clean-24 |
+| mutants | (sign-off bar 85%) | 93.3% (28 of 30) by the design's own bench, which is what the sign-off command holds at a release; 96.7% with its extra bench of SRAM access checks; two survivors (Open items) | clean-24 |
 
 Figures that involve the SRAMs rest on their typical-only Liberty view and are estimates. The run
 records are in `runs/` (`index.rst` is the table of runs); the integration notes are in
@@ -123,19 +123,27 @@ The bad inputs were made by hand from the named databases and files and are not 
   flow does not place them by their clock arrival. The own clock report holds all of them to 25 ps
   (20.2 ps at SS in clean-24). The architecture's leaves of equal depth for port registers are
   neither built nor checked: a gated port register stands at another depth than an ungated one.
-- One mutant survives the sign-off command's mutant check: beam 4's take-upper condition
-  (`slot_data & playing_symbols & ~ended`) stuck at 1. It differs in one slot only, the first header
-  slot after an early anchor that cuts a frame after an odd number of its slots. The frame queue
-  then hands the insertion unit a frame symbol, which the insertion unit replaces with its header
-  symbol, so no port shows it. The `ended` term cannot differ, because a frame's end is known only
-  from its last word or its end marker, after which none of its words is left to read. A check bound
-  into every frame queue (`tb/sram_access_checks.sv`, bound into the bench as an extra run) holds
-  the plan's rule that the reader hands over a symbol only in a data slot of a playing frame with
-  symbols. It fails on beam 4 when the mutant is applied to a copy of the RTL (runs smoke, anchors,
-  registers and random), but the command runs its mutants on a flattened design with no frame queue
-  left to bind to, so the survivor stays in its count. The SRAM access checks in the same file hold
-  at each SRAM's pins that a word is read at most once after each write. They catch an SRAM read
-  enable stuck at 1, which the bench alone does not catch.
+- Two mutants survive the design's own bench in the sign-off command's mutant check, which is the
+  count that holds at a release (93.3%, bar 85%). Beam 6's SRAM read enable stuck at 1 (mutant 13)
+  reads the SRAM in every cycle. A prefetch buffer takes the read data in the cycle after a read
+  that the queue asked for, and otherwise only as an end marker, whose data no output uses (the
+  RTL, `frame_queue.sv`), so the extra reads show at no port. The SRAM access checks
+  catch it at the SRAM's pins, but they bind inside the design, which the own bench may not do (the
+  command's design check fails such a bind, `bench/inside`), so they run as an extra bench, which the
+  command counts except at a release. The command did not set this mutant aside as a read that no
+  output uses. The second survivor, which the extra bench does not catch either, follows.
+- One mutant survives every bench: beam 4's take-upper condition (`slot_data & playing_symbols &
+  ~ended`) stuck at 1 (mutant 23). It differs in one slot only, the first header slot after an early
+  anchor that cuts a frame after an odd number of its slots. The frame queue then hands the
+  insertion unit a frame symbol, which the insertion unit replaces with its header symbol, so no
+  port shows it. The `ended` term cannot differ, because a frame's end is known only from its last
+  word or its end marker, after which none of its words is left to read. A check bound into every
+  frame queue (`tb/sram_access_checks.sv`, bound into the bench as an extra run) holds the plan's
+  rule that the reader hands over a symbol only in a data slot of a playing frame with symbols. It
+  fails on beam 4 when the mutant is applied to a copy of the RTL (runs smoke, anchors, registers
+  and random), but the command runs its mutants on a flattened design with no frame queue left to
+  bind to, so the survivor stays in its count. The same file holds the SRAM access checks of the
+  item above: at each SRAM's pins, a word is read at most once after each write.
 - The lane multicycle paths (0 for setup, -1 for hold against the forwarded clocks) rest on the
   bench's check, in every run, that every lane output changes only at a rising edge of its own
   fwd_clk.
