@@ -9,7 +9,8 @@ and test it. The port behaviour is specified in the interface specification, and
 in the plan.
 
 Every figure below comes from run clean-24 (commit 3d6b755), a ``make signoff`` from a clean
-checkout, unless another run is named. Figures that involve the SRAMs rest on their typical-only
+checkout, unless another run is named. Release 1.2 is run clean-27 (commit b78ab3f), whose layout and
+views are byte for byte clean-24's. Figures that involve the SRAMs rest on their typical-only
 Liberty view and are estimates.
 
 Views

@@ -188,9 +188,75 @@ The ten trunk nets over the whole core, each through a crossing between two SRAM
 .. image:: clean-24-trunks.png
    :width: 280
 
-Clean-25 is ``make signoff NUM_CORES=8 JOBS=8`` from a clean checkout of 3b9b760, which holds
-clean-24's views and recorded figures, with an empty HOME. Every database from placement to the
-final one is byte for byte clean-24's (``3_4`` to ``5_3`` and the final DEF by checksum), and
-``strmcmp`` finds no difference between the two GDS files, which differ only in their time stamps.
-Its sign-off run passed ``rebuilt`` (4 of 4) and every check up to ``ir``, and was stopped there,
-before its verdict and the own scripts, to end the session.
+Rebuilds of the release
+-----------------------
+
+Each rebuild below is ``make signoff NUM_CORES=8 JOBS=8`` in a fresh clone with an empty HOME.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 38 38
+
+   * - run
+     - commit
+     - what the commit adds to 3d6b755
+     - outcome
+   * - clean-25
+     - 3b9b760
+     - clean-24's views, lane table and recorded figures
+     - every database from ``2_1`` to the final one, and the final DEF, byte for byte clean-24's
+       (checksums); ``strmcmp`` finds no difference between the two GDS files, which differ only in
+       their time stamps. The first session's run was stopped in the sign-off run after ``ir``. The
+       same ``make signoff`` was run again in the same folder the next session: make found every
+       flow stage up to date and ran only the sign-off command and the own scripts (33 min), which
+       gave SIGNOFF PASS (29 passed; ``rebuilt`` 4 of 4, ``record`` 20 of 20) and every own script
+       PASS
+   * - clean-26
+     - 66ce356
+     - records only (README and run records)
+     - one uninterrupted run, 107 min, peak 11.7 GB. Every database from ``2_1`` to the final one,
+       and the final DEF, byte for byte clean-25's. SIGNOFF PASS, 29 passed (``rebuilt`` 4 of 4,
+       ``record`` 20 of 20), and every own script PASS, with the lines of clean-24's listed above;
+       the lane table rewrote ``views/lane_timing.csv`` unchanged. ``signoff run --release`` on the
+       same build: SIGNOFF PASS, 29 passed (18 min), with mutants 13 and 23 listed as survivors
+   * - clean-27
+     - b78ab3f
+     - the tree stage's closing check and clean-ups (trial-41 below)
+     - one uninterrupted run, 104 min, peak 11.6 GB. Every database from ``2_1`` to the final one,
+       and the final DEF, byte for byte clean-24's and clean-26's (checksums), and ``strmcmp`` finds
+       no difference from clean-24's GDS. The tree stage's log differs from clean-26's in its last
+       line only, the new closing check (``0 of 2757, besides 13 designed trunks``). SIGNOFF PASS,
+       29 passed (``rebuilt`` 4 of 4, ``record`` 20 of 20), every own script PASS,
+       ``views/lane_timing.csv`` unchanged. ``signoff run --release`` on the same build: SIGNOFF
+       PASS, 29 passed (15 min), with mutants 13 and 23 listed as survivors
+
+Trial-41: the tree stage's closing check
+----------------------------------------
+
+The design review's G6 to G8 (and part of G4) were clean-ups of ``clock_tree.tcl`` that should leave
+the tree as it is: the closing count now traces every clock net from the core_clk and hclk pins with
+the own clock report's procedures, moved to ``signoff/scripts/sram_columns.tcl``, and stops the
+stage on a crossing outside the designed trunks; the dead search for a register at each SRAM pin is
+gone; a fallback SRAM tap prints a warning; trunk copy names turn a hierarchical name's brackets,
+dots and slashes into underscores. The floorplan check counts nets across the columns with the same
+procedure.
+
+We ran the new stage with 7 threads on clean-25's ``3_4_scan_chains.odb``. It wrote a
+``4_1_cts.odb`` byte for byte clean-25's, printed the same lines but the last, and passed its check::
+
+    clock nets across a column at the end of the stage: 0 of 2757, besides 13 designed trunks
+
+The 13 are the ten trunk copies' nets, the core_clk port buffer's net and the nets of the two lane
+clock repeaters (north and south) across column B. Cut from the script (the lines from its comment
+to ``write_db``) and run on clean-23's tree database, the check stops::
+
+    clock nets across a column at the end of the stage: 55 of 2764, besides 3 designed trunks
+    Error: ... 55 clock nets cross an SRAM column outside the designed trunks
+
+The own clock report with the shared procedures gave clean-25's four logs line for line (SS, FF, TT
+and TT in shift mode, on clean-25's final database and SPEF), and on clean-23's database with
+``delaynet_44_core_clk`` renamed to a trunk it failed with the same lines as before the change
+(``MISS 1 trunks cross a column over an SRAM``, ``MISS 54 clock nets cross an SRAM column outside
+the designed trunks``; placement parasitics, since the renamed net has none in the SPEF). The
+floorplan check printed clean-25's placed figures line for line (``nets_across_column_A 844``,
+``nets_across_column_B 596``).

@@ -336,7 +336,7 @@ standard cells without tap and end cells.
      - n/a
      - moves kept within tree and level; 17 trunks, spread 79.5 ps; not kept
    * - ``clean-24``
-     - make signoff from a clean checkout of 3d6b755: release 1.2
+     - make signoff from a clean checkout of 3d6b755: release 1.2's figures and views
      - +17.5
      - +12.0 (lane trim)
      - 0
@@ -345,19 +345,47 @@ standard cells without tap and end cells.
      - 0
      - 56,760 / 64.2% utilization
    * - ``clean-25``
-     - make signoff from a clean checkout of 3b9b760, stopped in the sign-off run
+     - make signoff from a clean checkout of 3b9b760, stopped in the sign-off run and run again in
+       its folder
      - as clean-24
      - as clean-24
      - 0
      - as clean-24
      - 0
      - 0
-     - databases byte for byte clean-24's; rebuilt passed; no verdict
+     - databases byte for byte clean-24's; SIGNOFF PASS, every own script PASS
+   * - ``trial-41``
+     - tree stage, from clean-25's 3_4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tree stage's closing check and clean-ups; tree database byte for byte clean-25's
+   * - ``clean-26``
+     - make signoff from a clean checkout of 66ce356
+     - as clean-24
+     - as clean-24
+     - 0
+     - as clean-24
+     - 0
+     - 0
+     - databases byte for byte clean-25's; SIGNOFF PASS, every own script PASS
+   * - ``clean-27``
+     - make signoff from a clean checkout of b78ab3f: release 1.2
+     - as clean-24
+     - as clean-24
+     - 0
+     - as clean-24
+     - 0
+     - 0
+     - databases byte for byte clean-26's; SIGNOFF PASS, every own script PASS
 
 Records: ``trial-01-02.rst``, ``route-03.rst``, ``route-04.rst``, ``route-05.rst``, ``clean-06.rst``,
 ``clean-08.rst``, ``trial-09-10.rst``, ``clean-12.rst``, ``trial-13-15.rst``, ``clean-16.rst``,
 ``trial-17-20.rst``, ``clean-19.rst``, ``trial-21-29.rst``, ``clean-23.rst``, ``trial-30-40.rst``,
-``clean-24.rst``. Trial-09 and trial-10 stopped at global route, where both
+``clean-24.rst`` (also clean-25 to clean-27 and trial-41). Trial-09 and trial-10 stopped at global route, where both
 corners are loaded, so their lane and hold figures are estimates. The slack figures of route-03, clean-06, clean-08, trial-13, trial-14, clean-16, clean-19, clean-21, trial-28, clean-23 and clean-24 are the sign-off command's,
 on parasitics extracted from the routed layout. Route-04's and route-05's come from the flow's own
 clock report on the same kind of parasitics, since the sign-off command did not run on them (only

@@ -9,15 +9,14 @@ running at 1.0625 GHz (941 ps) and carrying one symbol per beam per cycle, 8.5 G
 
 <img src="runs/clean-24-final.png" width="280" alt="final placement, clean-24: registers by unit (input blue, queue green, insertion and lanes orange, scheduler red, AHB registers purple), SRAMs black with the crossings between them">
 
-**Release 1.2 is signed off: the flow of commit 3d6b755, run clean-24, with its views from commit
-4062631 and its recorded figures from commit 3b9b760.** `make signoff` from a clean checkout of
-3d6b755 went from synthesis to GDS, the hand-off views, every check of the sign-off command in both
-modes and the project's own scripts, and every own script passed. The sign-off command failed there
-only on `rebuilt`, because that commit still held clean-23's timing views. With clean-24's views
-committed and nothing left pending, the sign-off command gave SIGNOFF PASS on the same build, first
-with `--record` and then, on a checkout of 3b9b760, with `--release` (29 checks passed;
-`runs/clean-24.rst`). A rebuild from a clean checkout of 3b9b760 (clean-25) reproduced clean-24's
-databases byte for byte, and its sign-off run passed `rebuilt` but was stopped before its verdict.
+**Release 1.2 is signed off: commit b78ab3f, run clean-27.** `make signoff` from a clean checkout
+of b78ab3f, with an empty HOME, went from synthesis to GDS, the hand-off views, every check of the
+sign-off command in both modes and the project's own scripts. The sign-off command gave SIGNOFF PASS
+(29 checks passed, the committed views rebuilt and the recorded figures met), every own script
+passed, and `signoff run --release` on that build gave SIGNOFF PASS (`runs/clean-24.rst`, Rebuilds
+of the release). Its databases, from the floorplan to the final layout, are byte for byte those of
+clean-24 (the flow of commit 3d6b755), whose figures, views and lane table the repository holds;
+clean-26 (commit 66ce356) built the same and passed the same way.
 Release 1.2 stands the SRAMs of each column 5.28 um apart, where M2 and M4 cross the column, and
 keeps every clock net within the region between the columns, but for ten trunks through the
 crossings (see the plan, Floorplan and Clock tree). The RTL is frozen (see the plan, RTL freeze).
@@ -112,12 +111,12 @@ The bad inputs were made by hand from the named databases and files and are not 
 ## Open items
 
 - The clock tree stage's steps that keep the tree within the regions between the SRAM columns have
-  known faults, which the design review lists as G1 to G8 with what each needs. The moves treat the
-  register tree and the clock-gate tree as one, so some moved branches stand a buffer or two
-  shallower or deeper than their neighbours. Some trunks carry one load, and one trunk copy feeds
-  another through the same crossing and back. SRAM taps may hang on the clock-gate tree's delay
-  nets. A version that keeps each move within its tree and level (trial-40) left 17 trunks and a
-  later SRAM tap, and is not in the flow (`runs/trial-30-40.rst`). Clean-24's figures above are
+  known faults, which the design review lists as G1 to G4 with what each needs (G5 to G8 are fixed).
+  The moves treat the register tree and the clock-gate tree as one, so some moved branches stand a
+  buffer or two shallower or deeper than their neighbours. Some trunks carry one load, and one trunk
+  copy feeds another through the same crossing and back. SRAM taps may hang on the clock-gate tree's
+  delay nets. A version that keeps each move within its tree and level (trial-40) left 17 trunks and
+  a later SRAM tap, and is not in the flow (`runs/trial-30-40.rst`). Clean-24's figures above are
   measured on the routed layout with these faults in it.
 - Port registers. 528 of the 666 port registers stand behind the input stages' clock gates, and the
   flow does not place them by their clock arrival. The own clock report holds all of them to 25 ps
