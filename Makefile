@@ -28,6 +28,7 @@ function:
 include flow/flow.mk
 include flow/views.mk
 include signoff/own.mk
+include eco/eco.mk
 
 # what CI runs on every landing
 ci: model function views-check place check-floorplan early

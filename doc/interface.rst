@@ -350,6 +350,23 @@ the core reset. Software reads counters from a snapshot bank:
 The snapshot bank has no reset. Its contents are undefined until the first snapshot. A ``hresetn`` does
 not change it.
 
+Restart with the snapshot
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 (ECO 1), a ``SNAPSHOT`` write with bits 0 and 1 both set also restarts every counter on
+the core_clk edge at which the snapshot bank is loaded (the copy edge). After that edge a counter
+holds 1 if its event came at the copy edge and 0 otherwise, saturated counters included. The bank holds
+the counts from before that edge, so every event is counted in exactly one snapshot. Software that
+writes ``SNAPSHOT`` with restart once a superframe reads each counter's events in that interval
+directly, and a counter saturates only if 65,535 events come between two snapshots.
+
+Bit 1 is taken only together with bit 0. A write with bit 1 alone does nothing, like any ``SNAPSHOT``
+write with bit 0 clear, and a ``SNAPSHOT`` with bit 0 alone copies without a restart, as in release 1.2.
+In release 1.2 bit 1 is ignored.
+
+Every counter restarts on the copy edge, or none does. How a reset during the write decides which is
+given under AHB-Lite transfers and in Where requests meet.
+
 Registers
 ---------
 
@@ -373,7 +390,8 @@ Every register is 32 bits at a word address. Bits not listed read 0 and are igno
      - ``SNAPSHOT``
      - W
      -
-     - write with bit 0 set: snapshot the counters (held in wait states). Reads 0
+     - write with bit 0 set: snapshot the counters (held in wait states); with bits 0 and 1 set: snapshot
+       and restart every counter on the copy edge (release 1.3, ECO 1). Reads 0
    * - 0x008
      - ``STATUS``
      - R
@@ -453,7 +471,8 @@ with ``hreadyout`` low and ``hresp`` high, then one with both high) and has no e
 
 If ``core_rst_n`` falls while an ``APPLY`` or ``SNAPSHOT`` is held, the write ends with ERROR or OKAY,
 whichever the crossing gives first. A ``SNAPSHOT`` cut this way may have copied the counters as they
-stood before the reset cleared them. An ``APPLY`` cut this way may have reached the pending bank, which
+stood before the reset cleared them. With restart, the counters then restart on the copy edge and are
+cleared by the reset a few edges later, so they read 0 after the reset either way. An ``APPLY`` cut this way may have reached the pending bank, which
 the reset clears, and the automatic apply after the reset copies the registers again.
 
 Reads of unmapped addresses return 0, and writes to them or to read-only registers are ignored, both
@@ -483,8 +502,9 @@ Resets
    * - ``hresetn``
      - 1 hclk cycle
      - Synchronous to hclk. Every hclk register returns to its reset value and the slave is idle. The
-       core keeps running with its configuration. The transfer bank and the snapshot bank are not reset.
-       A transfer in the first cycle after ``hresetn`` rises is taken.
+       core keeps running with its configuration. The transfer bank, the snapshot bank and the restart
+       bit of the last ``SNAPSHOT`` write are not reset. A transfer in the first cycle after ``hresetn``
+       rises is taken.
 
 The minimum core reset spans at least three hclk edges at the stated clocks, so the hclk side always
 sees it. A core reset discards every frame in flight. The mapper must restart both channels of every
@@ -508,6 +528,23 @@ Where requests meet
        Configuration for the window in which the order is free)
    * - ``SNAPSHOT`` and counter events in the same cycle
      - the snapshot holds the counters as they are before that edge's events
+   * - ``SNAPSHOT`` with restart and a counter event at the copy edge (ECO 1)
+     - the event is not in this snapshot, and the counter holds 1 after the edge, so the event is in the
+       next snapshot
+   * - ``SNAPSHOT`` with restart and a saturated counter (ECO 1)
+     - the snapshot holds 0xFFFF, and the counter restarts at 0, or at 1 with an event at the copy edge
+   * - ``SNAPSHOT`` with restart cut by the core reset, in any cycle of its handshake (ECO 1)
+     - the write ends with ERROR or OKAY as for any ``SNAPSHOT`` (see AHB-Lite transfers). Every
+       counter is cleared by the reset. If the copy edge came before it, the bank holds the counts from
+       before the copy edge and every counter restarted there; otherwise the bank is unchanged and no
+       counter restarted. Counters read 0 from the next snapshot after the reset until events come
+   * - ``SNAPSHOT`` with restart cut by ``hresetn``, in any cycle of its handshake (ECO 1)
+     - the transfer is abandoned and the core goes on as for any ``SNAPSHOT`` cut by ``hresetn``: the copy
+       happens or not, and the order is free. If it happens, every counter restarts on the copy edge and
+       the bank holds the counts from before it; if not, no counter restarts and the bank is unchanged
+   * - read of a counter register during a held ``SNAPSHOT`` (with or without restart)
+     - cannot be taken while the write is held: its address phase is taken in the write's last cycle,
+       after the copy edge, and returns the new snapshot, that is the count before the restart
    * - ``SNAPSHOT`` or ``APPLY`` during core reset
      - ERROR response, nothing copied, when written while ``STATUS`` bit 0 is set; ERROR or OKAY
        when ``core_rst_n`` falls while the write is held (see AHB-Lite transfers)

@@ -526,3 +526,110 @@ Changes since the freeze:
        buffer tree, arrived at 1,093 ps, and missed setup at SS by 21.5 ps on 33 clock-gate enables of
        the event counters. With a register per unit the synchronizer's net has 26 reset registers and
        16 ready gates as loads, and each unit's net serves that unit alone.
+
+ECO 1: counters restarted by SNAPSHOT
+-------------------------------------
+
+Release 1.3 adds one function to release 1.2 as an engineering change order (ECO) on its routed
+database. Software reads the counters once a superframe, and a busy beam's counter saturates at
+0xFFFF between core resets, so successive snapshots lose counts. A ``SNAPSHOT`` write with bits 0 and
+1 set now copies every counter into the snapshot bank and restarts every counter on the same core_clk
+edge. The interface specification gives the behaviour (Counters and snapshot, Restart with the
+snapshot, and Where requests meet). The RTL, the reference model and the bench of release 1.2 stay as
+they are, so that make still builds release 1.2's database. The change is a patch in ``eco/`` that
+make applies to a copy, and the ECO is a script on release 1.2's final database.
+
+Logic
+~~~~~
+
+The hclk side gets one register, ``snapshot_restart``. It takes ``hwdata[1]`` in the data phase of a
+``SNAPSHOT`` write with bit 0 set, the same cycle in which the write is taken and held, and keeps it
+until the next such write. The core side forms
+
+``counter_restart = snapshot_copy & snapshot_restart``
+
+where ``snapshot_copy`` is release 1.2's one-cycle copy strobe, which already loads the snapshot bank.
+Each counter's clock gate is also enabled by ``counter_restart``, and the counter's next value becomes
+``{15'd0, event}`` in that cycle. The core reset keeps priority over both. A saturated counter holds
+its clock gate closed for events, but the restart opens it, so it restarts too.
+
+Crossing
+~~~~~~~~
+
+``snapshot_restart`` crosses into core_clk as the transfer bank does. It is loaded in the cycle in
+which the write is taken, and the request rises one hclk cycle later, so the bit has settled well
+before the core's synchronized request can start a copy. It then holds for the whole handshake,
+because the next ``SNAPSHOT`` write can only be taken once this one has ended, and that needs the
+acknowledge. The core reads it only in the copy cycle. The register has no reset. If ``hresetn`` cleared
+it, the bit could change in the two or three core cycles in which the core still sees the old request,
+and some counters could take the restart while others do not. Left alone, it is stable for every
+copy, and ``hresetn`` lasts at least one hclk cycle, which is longer than the core takes to see the
+request fall. The copy strobe is a single core_clk signal, so every counter restarts on the copy edge
+or none does. A core reset clears every counter anyway, whether or not the copy came first.
+
+In the constraints the new path is an hclk to core_clk crossing and falls under the existing bound of
+one core_clk period (941 ps) with the clock latencies left out. Sign-off lists it as a qualified
+crossing gated by the snapshot request, beside the transfer bank.
+
+Timing
+~~~~~~
+
+``counter_restart`` starts at three core_clk registers (the synchronized request, ``snapshot_armed``
+and ``snapshot_acknowledge``) and ends at 35 clock-gate enables and the D inputs of the 560 counter bits.
+The 35 counters and their gates stand in the register band north of the channel, about 30 um wide and
+64 um tall (x 50 to 80 um, y 97 to 161 um in release 1.2). A buffer tree of three levels covers that
+from the request registers at the band's north end, about 150 ps at SS, and the clock-gate enable
+then needs its setup time of about 60 ps, so the path fits in the 941 ps cycle with more than 600 ps
+to spare. The enable path in release 1.2 also had room: counter events are registered, and the
+saturation compare is four levels. Hold on the new paths is short register-to-register logic in one
+clock region, repaired where it misses.
+
+Cells and placement
+~~~~~~~~~~~~~~~~~~~
+
+The ECO script synthesizes the patched RTL with the block's own synthesis settings. The changed
+registers are the 560 counter bits, whose next value changed, the enables of the 35 counter clock
+gates, and the new ``snapshot_restart``. The script copies their fan-in cones from the new netlist into
+the database, back to registers, ports and the kept wrappers (clock gates, synchronizers, reset
+stages), whose names are the same in both. It then disconnects the old cones and removes each old
+gate that no longer drives anything. Every other cell stays in its place and keeps its connections.
+
+The new cells are placed in free sites next to the cells that they connect to. Every cell of release
+1.2 is locked while they are legalized, and the filler cells are removed before and put back after.
+The counters' region had 698 um2 of filler out of 1,940 um2 in release 1.2, and the old cones free
+about the same area as the new ones take.
+
+``snapshot_restart`` becomes a scan flop (``SDFHx1``), on the hclk leaf that clocks the nearest
+ungated hclk register, and it is stitched into the hclk chain next to the nearest register of that
+chain, which grows by one bit.
+
+Targets
+~~~~~~~
+
+The patched RTL synthesizes to 50,052 cells against 49,940 for release 1.2 (112 more). Its cones of
+the changed registers hold 1,912 cells, 82 of them buffers, and the cones that they replace in release
+1.2's final database hold 1,554 cells that serve nothing else (the counters' output inverters and the
+reset buffers serve the snapshot bank and other units too, and stay). The timing repair on the new nets
+and the hold repair on the new paths add buffers. The ECO's own targets, which its sign-off
+configuration holds as goals, are therefore:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - figure
+     - target
+     - derivation
+   * - ``cells_moved``
+     - 0
+     - no cell of release 1.2 moves
+   * - ``cells_added``
+     - at most 2,400
+     - 1,912 cone cells and the new flop, with a quarter on top for buffers and hold repair
+   * - ``cells_removed``
+     - at most 1,650
+     - the 1,554 cells of the old cones and the buffers that only they used
+   * - ``nets_rerouted``
+     - at most 4,000
+     - about 1,900 new nets, 1,550 removed ones, and the counter, event and control nets that gain or
+       lose a load
