@@ -31,14 +31,17 @@ include signoff/own.mk
 include eco/eco.mk
 
 # what CI runs on every landing
-ci: model function views-check place check-floorplan early
+ci: model eco-model function eco-function views-check place check-floorplan early
 
-# everything from a clean checkout to GDS, then the sign-off command and the own scripts
-# The own scripts run whatever the sign-off command gave, and the target fails if either did
+# everything from a clean checkout to GDS, release 1.2 and then ECO 1 on its database, each with the
+# sign-off command and the own scripts. Every step runs whatever an earlier one gave, and the target
+# fails if any did.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory flow-signoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 early: $(PLACED_ODB)

@@ -7,7 +7,9 @@ first review of the plan, and S1 to S6 from a second reading of the fixed plan. 
 reading of release 1.2's floorplan and clock plan against the requirements, on trial-24's and
 trial-26's databases, before its first routed run. G1 to G8 come from a reading of the clock
 regions (the plan, Clock regions and Port registers) against the requirements, on trial-39's
-databases while clean-24 was being routed; G1 to G4 are still open in whole or in part. Each other fault was fixed in
+databases while clean-24 was being routed; G1 to G4 are still open in whole or in part. E1 to E6 come
+from a reading of ECO 1 (the change request, the interface revision and the plan's ECO 1 section)
+against the requirements, before the ECO script and the bench patch were written. Each other fault was fixed in
 the plan or the interface specification before the RTL was written, and each has a test or a run that
 shows the fix. Bench runs are named by their ``+test`` argument.
 
@@ -332,3 +334,73 @@ copies share clock, enable and test enable, and no moved register missed hold be
      - fixed: the search and its stop are gone, and the comment describes the tap by arrival
      - the tree database from clean-25's placement is byte for byte clean-25's
 
+
+Review of ECO 1
+---------------
+
+ECO 1 restarts the counters on a ``SNAPSHOT`` with bits 0 and 1 set (the plan, ECO 1). A reader who
+had no part in the change read the change request, the interface revision and the plan against the
+requirements, with release 1.2's RTL and constraints and the patched netlist for figures. Both resets
+at their minimum lengths in every cycle of the handshake, the unreset bit in four-state and
+random-start runs, one restart edge or none, events at the copy edge, saturated counters, bit 1 alone,
+back-to-back writes and counter reads around the held write gave no fault. The faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The first plan fed the hclk restart register straight into the 560 counter bits and 35 gate
+       enables. In shift mode scan_clk drives both trees, so each of these 595 paths of two gates is
+       timed for hold with the skew between the hclk and core trees (about 110 ps in route-03). The
+       transfer bank's 233 such paths missed by 51 ps before repair, and at that rate the ECO would
+       add about 2,500 hold buffers
+     - serious
+     - the bit is taken into one core register, ``snapshot_restart_core``, while the synchronized
+       request is low, and the restart is formed from core registers only, so one endpoint crosses.
+       The ECO repairs hold in both modes
+     - ECO sign-off timing in both modes at SS and FF; the crossings check with the new entry
+   * - E2
+     - Every ``SNAPSHOT`` write of release 1.2's bench writes 0x1, so the restart is never taken,
+       coverage misses it and a mutant that drops it survives. A write of 0x3 would also break the
+       bench's counter bounds, which count from the core reset
+     - serious
+     - a bench patch in ``eco/`` with restart runs: sustained workload, copy-edge events, saturated
+       counters, bit 1 alone, and both resets in each cycle of the handshake
+     - the ECO's bench, coverage and mutant runs
+   * - E3
+     - ``UNDERRUN`` counts slots, up to one a cycle. A stalled frame of 2,047 CUs gives 184,050
+       underruns, so the counter saturates 62 us into a 576 us superframe and once-a-superframe
+       snapshots still lose counts
+     - serious
+     - the counter width is the customer's and stays. The interface states that a snapshot of 0xFFFF
+       means at least that many events, that only ``UNDERRUN`` can saturate in one superframe with
+       anchors on time, and that exact underrun counts need a snapshot every 65,535 cycles
+     - interface specification, Restart with the snapshot; the limit is in the integration notes
+   * - E4
+     - Events were placed against the copy edge, which no port shows, so an event 11 ns after the
+       write's address phase could belong to either snapshot and the text gave neither outcome
+     - minor
+     - the interface gives the window: in this snapshot up to the address phase, in the next after the
+       write's last cycle, exactly one of them in between
+     - bench restart runs, which bound each counter by that window
+   * - E5
+     - The interface still said counters are cleared only by the core reset, and that after a cut
+       ``SNAPSHOT`` with restart the counters "read 0", while a read returns the snapshot bank. The
+       plan's Crossings section left out the new bit, and its ``hresetn`` argument (4 ns against up to
+       3.8 ns) was too thin
+     - minor
+     - text corrected; the bit is listed under Crossings; the argument now rests on the 8 ns before the
+       hclk register can change after an ``hresetn``
+     - interface and plan text
+   * - E6
+     - The ``nets_rerouted`` target of 4,000 was below its own derivation (4,061 before any repair or
+       control net)
+     - minor
+     - the target is set from the counts of the first ECO trial (the plan, ECO 1, Targets)
+     - the ECO sign-off's frozen figures against the goals

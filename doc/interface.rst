@@ -340,8 +340,9 @@ configuration, provided its anchor comes at least 128 core_clk cycles after ``co
 Counters and snapshot
 ---------------------
 
-Every counter is 16 bits, counts up by one for each event, saturates at 0xFFFF and is cleared only by
-the core reset. Software reads counters from a snapshot bank:
+Every counter is 16 bits, counts up by one for each event, saturates at 0xFFFF and is cleared by the
+core reset. From release 1.3 a ``SNAPSHOT`` with restart also restarts it (see below). Software reads
+counters from a snapshot bank:
 
 #. Software writes ``SNAPSHOT``. The write is held in wait states until the core has copied all counters
    into the snapshot bank on one edge of core_clk and acknowledged (at most 16 hclk cycles).
@@ -358,7 +359,16 @@ the core_clk edge at which the snapshot bank is loaded (the copy edge). After th
 holds 1 if its event came at the copy edge and 0 otherwise, saturated counters included. The bank holds
 the counts from before that edge, so every event is counted in exactly one snapshot. Software that
 writes ``SNAPSHOT`` with restart once a superframe reads each counter's events in that interval
-directly, and a counter saturates only if 65,535 events come between two snapshots.
+directly, and a counter saturates only if 65,535 events come between two snapshots. A snapshot that
+reads 0xFFFF holds at least that many events, and the ones after them are lost. With anchors on time,
+only ``UNDERRUN``, which counts slots, can get there within one superframe (a superframe has up to
+575,910 data slots). Exact underrun counts need a snapshot at least every 65,535 core_clk cycles
+(61.7 us).
+
+The copy edge falls inside the ``SNAPSHOT`` write. An event at a core_clk edge no later than the write's
+address phase is in this snapshot. With restart, an event after the write's last cycle (the one with
+``hreadyout`` high) is in the next snapshot only. An event in between is in exactly one of the two, and
+which one is free.
 
 Bit 1 is taken only together with bit 0. A write with bit 1 alone does nothing, like any ``SNAPSHOT``
 write with bit 0 clear, and a ``SNAPSHOT`` with bit 0 alone copies without a restart, as in release 1.2.
@@ -472,7 +482,9 @@ with ``hreadyout`` low and ``hresp`` high, then one with both high) and has no e
 If ``core_rst_n`` falls while an ``APPLY`` or ``SNAPSHOT`` is held, the write ends with ERROR or OKAY,
 whichever the crossing gives first. A ``SNAPSHOT`` cut this way may have copied the counters as they
 stood before the reset cleared them. With restart, the counters then restart on the copy edge and are
-cleared by the reset a few edges later, so they read 0 after the reset either way. An ``APPLY`` cut this way may have reached the pending bank, which
+cleared by the reset a few edges later. Either way every counter is 0 after the reset, and the snapshot
+bank holds either the counts from before the copy edge or its earlier contents until the next snapshot.
+An ``APPLY`` cut this way may have reached the pending bank, which
 the reset clears, and the automatic apply after the reset copies the registers again.
 
 Reads of unmapped addresses return 0, and writes to them or to read-only registers are ignored, both

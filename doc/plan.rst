@@ -233,6 +233,8 @@ All crossings pass through the ``sync_2ff`` wrapper.
 * Counters, core to hclk. A snapshot request copies every counter into the snapshot bank on one
   core edge, and the hclk side reads it once the acknowledge has returned.
 * Core reset state into hclk, for ``STATUS`` and to end held transfers.
+* From release 1.3 (ECO 1), the restart bit of ``SNAPSHOT``, hclk to core. It is held like the transfer
+  bank and taken by one core register while the synchronized snapshot request is low (see ECO 1).
 
 The anchor is synchronous to core_clk and is not a crossing.
 
@@ -544,9 +546,11 @@ Logic
 
 The hclk side gets one register, ``snapshot_restart``. It takes ``hwdata[1]`` in the data phase of a
 ``SNAPSHOT`` write with bit 0 set, the same cycle in which the write is taken and held, and keeps it
-until the next such write. The core side forms
+until the next such write. The core side gets one register, ``snapshot_restart_core``, which takes
+``snapshot_restart`` on every core_clk edge while the synchronized snapshot request is low and holds
+while it is high. The restart is then
 
-``counter_restart = snapshot_copy & snapshot_restart``
+``counter_restart = snapshot_copy & snapshot_restart_core``
 
 where ``snapshot_copy`` is release 1.2's one-cycle copy strobe, which already loads the snapshot bank.
 Each counter's clock gate is also enabled by ``counter_restart``, and the counter's next value becomes
@@ -556,62 +560,73 @@ its clock gate closed for events, but the restart opens it, so it restarts too.
 Crossing
 ~~~~~~~~
 
-``snapshot_restart`` crosses into core_clk as the transfer bank does. It is loaded in the cycle in
-which the write is taken, and the request rises one hclk cycle later, so the bit has settled well
-before the core's synchronized request can start a copy. It then holds for the whole handshake,
+The restart bit crosses like the transfer bank, into a single core register. The hclk register is
+loaded in the cycle in which the write is taken, and the request rises one hclk cycle later. The core
+register's last load before a copy comes on the edge at which the synchronized request rises, at
+least 4 ns after the hclk register changed, so it takes a settled value. A load that catches the bit
+as it changes is overwritten before the request can arrive. The bit then holds for the whole handshake,
 because the next ``SNAPSHOT`` write can only be taken once this one has ended, and that needs the
-acknowledge. The core reads it only in the copy cycle. The register has no reset. If ``hresetn`` cleared
-it, the bit could change in the two or three core cycles in which the core still sees the old request,
-and some counters could take the restart while others do not. Left alone, it is stable for every
-copy, and ``hresetn`` lasts at least one hclk cycle, which is longer than the core takes to see the
-request fall. The copy strobe is a single core_clk signal, so every counter restarts on the copy edge
-or none does. A core reset clears every counter anyway, whether or not the copy came first.
+acknowledge. Neither register has a reset, since every request is preceded by a load of both. After an
+``hresetn`` the hclk register can change at the earliest on the second hclk edge after the reset edge
+(8 ns), at the end of a write taken in the first cycle after the reset, and by then the core has long
+seen the request fall. The copy strobe and the core register are single core_clk signals, so every
+counter restarts on the copy edge or none does. A core reset clears every counter anyway, whether or
+not the copy came first.
 
-In the constraints the new path is an hclk to core_clk crossing and falls under the existing bound of
-one core_clk period (941 ps) with the clock latencies left out. Sign-off lists it as a qualified
-crossing gated by the snapshot request, beside the transfer bank.
+A direct path from the hclk register to the 595 counter endpoints would have been timed in shift mode,
+where scan_clk drives both trees and their difference (about 110 ps in route-03) becomes hold skew.
+In release 1.2's first runs the transfer bank's 233 such endpoints missed hold by 51 ps in shift mode
+before repair. With the core register, one endpoint crosses.
+
+In the constraints the crossing falls under the existing bound of one core_clk period (941 ps) from
+hclk to core_clk with the clock latencies left out. Sign-off lists it as a qualified crossing into
+``snapshot_restart_core``, gated by the snapshot request.
 
 Timing
 ~~~~~~
 
-``counter_restart`` starts at three core_clk registers (the synchronized request, ``snapshot_armed``
-and ``snapshot_acknowledge``) and ends at 35 clock-gate enables and the D inputs of the 560 counter bits.
-The 35 counters and their gates stand in the register band north of the channel, about 30 um wide and
-64 um tall (x 50 to 80 um, y 97 to 161 um in release 1.2). A buffer tree of three levels covers that
-from the request registers at the band's north end, about 150 ps at SS, and the clock-gate enable
-then needs its setup time of about 60 ps, so the path fits in the 941 ps cycle with more than 600 ps
-to spare. The enable path in release 1.2 also had room: counter events are registered, and the
-saturation compare is four levels. Hold on the new paths is short register-to-register logic in one
-clock region, repaired where it misses.
+``counter_restart`` starts at four core_clk registers (the synchronized request, ``snapshot_armed``,
+``snapshot_acknowledge`` and ``snapshot_restart_core``) and ends at 35 clock-gate enables and the D
+inputs of the 560 counter bits. The 35 counters and their gates stand in the register band north of
+the channel, about 30 um wide and 64 um tall (x 50 to 80 um, y 97 to 161 um in release 1.2). A buffer
+tree of three levels covers that from the snapshot registers at the band's north end in about 150 ps
+at SS, and the clock-gate enable then needs about 60 ps of setup, so the path fits in the 941 ps cycle
+with several hundred picoseconds to spare. The enable path in release 1.2 also had room, because the
+counter events are registered and the saturation compare is four levels. Hold on the new paths is
+short register-to-register logic in one clock region and is repaired where it misses, in both modes.
 
 Cells and placement
 ~~~~~~~~~~~~~~~~~~~
 
 The ECO script synthesizes the patched RTL with the block's own synthesis settings. The changed
 registers are the 560 counter bits, whose next value changed, the enables of the 35 counter clock
-gates, and the new ``snapshot_restart``. The script copies their fan-in cones from the new netlist into
-the database, back to registers, ports and the kept wrappers (clock gates, synchronizers, reset
-stages), whose names are the same in both. It then disconnects the old cones and removes each old
-gate that no longer drives anything. Every other cell stays in its place and keeps its connections.
+gates, and the two new registers. The script copies their fan-in cones from the new netlist into the
+database, back to registers, ports and the kept wrappers (clock gates, synchronizers, reset stages),
+whose names are the same in both. It then disconnects the old cones and removes each old gate that no
+longer drives anything. Every other cell stays in its place and keeps its connections.
 
-The new cells are placed in free sites next to the cells that they connect to. Every cell of release
-1.2 is locked while they are legalized, and the filler cells are removed before and put back after.
-The counters' region had 698 um2 of filler out of 1,940 um2 in release 1.2, and the old cones free
-about the same area as the new ones take.
+The new cells are placed at the mean of the release cells that they connect to and legalized with
+every cell of release 1.2 locked. The filler cells are removed before and put back after. The
+counters' region had 698 um2 of filler out of 1,940 um2 in release 1.2, and the old cones free about
+the same area as the new ones take.
 
-``snapshot_restart`` becomes a scan flop (``SDFHx1``), on the hclk leaf that clocks the nearest
-ungated hclk register, and it is stitched into the hclk chain next to the nearest register of that
-chain, which grows by one bit.
+Each new register becomes a scan flop (``SDFHx1``) on the clock leaf of the nearest ungated register
+of its clock, and it is put into that register's chain right after it, ahead of any buffers of the
+link to the next bit, which were sized for that bit's clock. The chain grows by one bit.
 
 Targets
 ~~~~~~~
 
-The patched RTL synthesizes to 50,052 cells against 49,940 for release 1.2 (112 more). Its cones of
-the changed registers hold 1,912 cells, 82 of them buffers, and the cones that they replace in release
-1.2's final database hold 1,554 cells that serve nothing else (the counters' output inverters and the
-reset buffers serve the snapshot bank and other units too, and stay). The timing repair on the new nets
-and the hold repair on the new paths add buffers. The ECO's own targets, which its sign-off
-configuration holds as goals, are therefore:
+The patched RTL synthesizes to 50,031 cells against 49,940 for release 1.2 (91 more). Its cones of
+the changed registers hold 1,915 cells, 82 of them buffers, and the cones that they replace in
+release 1.2's final database hold 1,554 cells that serve nothing else (the counters' output inverters
+and the reset buffers serve the snapshot bank and other units too, and stay). The timing repair on the
+new nets and the hold repair on the new paths add buffers. The nets that the router must route again
+are the new cones' nets (about 1,915, one for each new cell, and more for repair), the 616 nets of
+registers and ports that feed the new cones, the 597 nets that lose a changed pin, the new registers'
+clock, scan and enable links, and the nets of the 1,554 removed cells, about 4,700 in all. The router
+also rips up some neighbours. The ECO's own targets, which its sign-off configuration holds as goals,
+are therefore:
 
 .. list-table::
    :header-rows: 1
@@ -625,11 +640,11 @@ configuration holds as goals, are therefore:
      - no cell of release 1.2 moves
    * - ``cells_added``
      - at most 2,400
-     - 1,912 cone cells and the new flop, with a quarter on top for buffers and hold repair
+     - 1,915 cone cells and two registers, with a quarter on top for buffers and hold repair
    * - ``cells_removed``
      - at most 1,650
      - the 1,554 cells of the old cones and the buffers that only they used
    * - ``nets_rerouted``
-     - at most 4,000
-     - about 1,900 new nets, 1,550 removed ones, and the counter, event and control nets that gain or
-       lose a load
+     - at most 6,000
+     - about 4,700 nets with a changed pin or a removed driver, with a quarter on top for
+       neighbours that the router rips up

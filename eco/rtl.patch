@@ -21,13 +21,12 @@
  
    assign snapshot_start = response_state == RESPONSE_SNAPSHOT && !snapshot_request && !snapshot_acknowledged && !core_in_reset;
    assign snapshot_done = snapshot_request && snapshot_acknowledged;
-@@ -462,6 +465,17 @@
+@@ -462,6 +465,16 @@
      end
    end
  
 +  // The restart bit is loaded only as a SNAPSHOT write is taken, while the handshake is idle, and
-+  // holds until the next one. It has no reset: clearing it on hresetn could change it under a core
-+  // copy that is still in flight, and some counters would then restart and others not.
++  // holds until the next one. It needs no reset, because every request is preceded by its load.
 +  assign snapshot_command = first_cycle && write_command && access_word == WORD_SNAPSHOT;
 +
 +  always_ff @(posedge hclk) begin
@@ -39,10 +38,11 @@
    // Apply, core side
  
    logic apply_armed;
-@@ -568,6 +582,7 @@
+@@ -568,6 +581,8 @@
    logic [15:0]         counter [COUNTERS];
    logic                snapshot_armed;
    logic                snapshot_copy;
++  logic                snapshot_restart_core;
 +  logic                counter_restart;
  
    // Counters 4b to 4b + 3 hold beam b's underrun, short, long and dropped counts (word 0x80 + n),
@@ -69,13 +69,20 @@
      end
  
      assign counter[index] = count;
-@@ -602,6 +623,10 @@
+@@ -602,6 +623,17 @@
  
    assign snapshot_copy = snapshot_request_core && snapshot_armed && !snapshot_acknowledge;
  
-+  // The restart bit is hclk data, held still from before the request until the acknowledge, and
-+  // taken only on the copy edge.
-+  assign counter_restart = snapshot_copy && snapshot_restart;
++  // The restart bit crosses like the transfer bank. The core takes it only while the synchronized
++  // request is low, and the hclk side changes it only while the handshake is idle, so the core's
++  // copy is settled by the time the request arrives and holds until the acknowledge.
++  always_ff @(posedge core_clk) begin
++    if (!snapshot_request_core) begin
++      snapshot_restart_core <= snapshot_restart;
++    end
++  end
++
++  assign counter_restart = snapshot_copy && snapshot_restart_core;
 +
    always_ff @(posedge core_clk) begin
      if (core_rst) begin

@@ -1,5 +1,8 @@
-include = "signoff/bowfin_sfa_eco1.limits.toml"
+include = ["signoff/bowfin_sfa_eco1.limits.toml", "signoff/bowfin_sfa_eco1.except.toml"]
 design = "eco/design.json"
+
+# ECO 1 on release 1.2's final database: counters restarted by SNAPSHOT (the plan, ECO 1). The
+# patched sources are build/eco/src, written by make from eco/*.patch.
 
 # About 53,000 placed cells and eight SRAMs, flat: every tool gets four times its usual time
 patience = 4
@@ -63,6 +66,13 @@ gated_by = ["u_registers.apply_request"]
 reason = "the transfer bank holds still from the apply until the core's acknowledge returns, and the core loads its pending bank only under the synchronized apply request"
 
 [[crossing]]
+scheme = "qualified"
+from = ["u_registers.snapshot_restart"]
+to = ["u_registers.snapshot_restart_core"]
+gated_by = ["u_registers.snapshot_request"]
+reason = "the restart bit of SNAPSHOT is loaded as the write is taken and holds until the next SNAPSHOT write, which needs this one's acknowledge; the core takes it only while the synchronized request is low, so its last load before a copy comes at least one hclk cycle after the bit settled"
+
+[[crossing]]
 scheme = "other"
 from = ["u_registers.g_snapshot[*].words"]
 to = ["u_registers.counter_read"]
@@ -99,11 +109,36 @@ top = "bowfin_sfa_tb"
 files = ["build/eco/src/tb/bowfin_sfa_tb.sv", "build/eco/src/tb/sram_access_checks.sv"]
 plusargs = ["+test=smoke"]
 
-# Committed hand-off views, renewed by make views-update
+# Release 1.3's committed hand-off views, renewed by make eco-views-update
 [[rebuilt]]
-committed = "views/bowfin_sfa.lef"
-built = "build/views/bowfin_sfa.lef"
+committed = "views/eco1/bowfin_sfa.lef"
+built = "build/eco/views/bowfin_sfa.lef"
 
 [[rebuilt]]
-committed = "views/bowfin_sfa_*.lib"
-built = "build/views/bowfin_sfa_*.lib"
+committed = "views/eco1/bowfin_sfa_*.lib"
+built = "build/eco/views/bowfin_sfa_*.lib"
+
+# Release 1.2's layout stays: no cell of it moves, and only the old cones of the changed registers
+# go. The new registers join the clock trees as sinks. Both lists of exceptions are in the included
+# except file, which make eco-except writes from the ECO stage's own lists.
+[frozen]
+start = "build/flow/final/bowfin_sfa.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "ECO 1 replaces the fan-in cones of the 560 counter bits and the 35 counter clock-gate enables, and adds the restart registers u_registers.snapshot_restart (hclk) and u_registers.snapshot_restart_core (core_clk) as scan flops on existing leaves"
+
+# The ECO's own targets (the plan, ECO 1, Targets)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 2400
+
+[[goal]]
+figure = "cells_removed"
+max = 1650
+
+[[goal]]
+figure = "nets_rerouted"
+max = 6000
