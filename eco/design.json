@@ -69,7 +69,8 @@
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
       "+test=saturation",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=restart +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/plan.rst",

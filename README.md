@@ -23,6 +23,18 @@ crossings (see the plan, Floorplan and Clock tree). The RTL is frozen (see the p
 Release 1.1 (the flow of commit aa016e6, its files in 97b3a7e, runs clean-19 and clean-21) and
 release 1.0 (commit 78d3b7a, run clean-16) build from their commits.
 
+**Release 1.3 (ECO 1) is not signed off yet.** It adds one function to release 1.2: a `SNAPSHOT`
+write with bits 0 and 1 set also restarts every counter on the copy edge (the interface
+specification, Restart with the snapshot). It is an engineering change order on release 1.2's final
+database (the plan, ECO 1): release 1.2's RTL, bench and flow stay as they are, the change is the
+patch set in `eco/`, and `make eco` builds it on the database that `make` builds for release 1.2.
+Trial-42 ran the ECO's stages on clean-27's database, and the sign-off command on the ECO's
+configuration (`signoff/bowfin_sfa_eco1.toml`) passed every check but `record`, which had no recorded
+figures yet (`runs/trial-42.rst`). That run used release 1.2's bench on the patched RTL. The release
+still needs one `make signoff` from a clean checkout with the ECO's own bench runs, and
+`signoff run --release` on both configurations. Release 1.2 stays buildable and signed off from its
+commit b78ab3f, and `make signoff` from this commit builds it byte for byte before the ECO.
+
 | target (SS, 0.63 V, 100 C, with OCV) | specification | measured | run |
 |---|---|---|---|
 | core_clk period, setup | 941 ps, 28 ps uncertainty | +12.0 ps at SS on a lane output and +17.5 ps on register paths, +19.0 ps at FF, both modes | clean-24 |
@@ -60,7 +72,8 @@ records are in `runs/` (`index.rst` is the table of runs); the integration notes
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | synthesis settings (ORFS) and the project's own Tcl stages |
 | `signoff/` | the sign-off configuration, the specification's locked limits, the list of open items (`pending`) and the project's own scripts (`scripts/`) |
-| `views/` | hand-off views kept in the repository, all generated: the LEF abstract and the timing models at SS, TT and FF (`make views`), and the per-lane data-to-clock spread at SS and FF (`lane_timing.csv`, `make own-lane-table`) |
+| `views/` | hand-off views kept in the repository, all generated: the LEF abstract and the timing models at SS, TT and FF (`make views`), and the per-lane data-to-clock spread at SS and FF (`lane_timing.csv`, `make own-lane-table`); release 1.3's in `views/eco1/` |
+| `eco/` | ECO 1: the patches to the RTL, the reference model and the bench, the ECO's synthesis settings, design file and stage scripts |
 | `runs/` | the table of runs, a record of each run that decided something, and the figures recorded by the sign-off command (`signoff.csv`) |
 
 ## Use
@@ -68,12 +81,12 @@ records are in `runs/` (`index.rst` is the table of runs); the integration notes
 The tools are those installed on the machine: Yosys with its built-in slang reader, OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, Icarus Verilog, KLayout and the sign-off command
 `signoff`, which is the project's sign-off and is needed for every check. The view port check needs
-`tclsh`. `build/` holds all results
+`tclsh`, and the ECO's sources need `patch`. `build/` holds all results
 and may be a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the view port check, the flow through placement and scan stitching, the floorplan check and `signoff run --early` on that database |
+| `make ci` | the test command: model self-checks of both models, `signoff run --only lock,design,bench,coverage,mutants` on both configurations, the view port check, the flow through placement and scan stitching, the floorplan check and `signoff run --early` on that database |
 | `make model` | the reference model's self-checks |
 | `make bench` | the bench on the RTL through the sign-off command |
 | `make function` | the bench, coverage and mutants through the sign-off command |
@@ -88,7 +101,12 @@ and may be a link to a cache folder.
 | `make views-update` | copies the built LEF and Liberty into `views/` |
 | `make views-check` | holds the committed LEF and Liberty to the ports and directions of the RTL |
 | `make own-checks` | the project's own scripts on the final database: clock tree, lane table, cell mix, scan shift, four-state run, view ports |
-| `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the own scripts (hours) |
+| `make eco` | ECO 1 on release 1.2's final database: the patched sources under `build/eco/src`, their synthesis, the changed cones, placement, routing, hold repair, fill and GDS under `build/eco/final/` |
+| `make eco-function` | the ECO's bench, coverage and mutants on the patched sources through the sign-off command |
+| `make eco-views`, `eco-views-update` | release 1.3's hand-off views under `build/eco/views/`, and its LEF and Liberty copied into `views/eco1/` |
+| `make eco-own-checks` | the own scripts on the ECO's final database and the patched RTL |
+| `make eco-except` | renews the frozen check's list of removed cells and added registers (`signoff/bowfin_sfa_eco1.except.toml`) from the ECO stage's lists |
+| `make signoff` | everything from a clean checkout to GDS for release 1.2, then ECO 1 on it, each with the sign-off command and the own scripts (hours) |
 
 ## Own checks
 
