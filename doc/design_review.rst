@@ -372,7 +372,9 @@ back-to-back writes and counter reads around the held write gave no fault. The f
      - serious
      - a bench patch in ``eco/`` with restart runs: sustained workload, copy-edge events, saturated
        counters, bit 1 alone, and both resets in each cycle of the handshake
-     - the ECO's bench, coverage and mutant runs
+     - the ECO's bench run ``restart`` (100% line and branch coverage of the patched RTL); five of
+       seven bad RTL copies fail it, and the two that pass clear the restart bit on ``hresetn``, which
+       cannot show at the stated clocks (plan, ECO 1, Crossing)
    * - E3
      - ``UNDERRUN`` counts slots, up to one a cycle. A stalled frame of 2,047 CUs gives 184,050
        underruns, so the counter saturates 62 us into a 576 us superframe and once-a-superframe

@@ -284,6 +284,24 @@ shifted into a chain leaves it inverted once for each flop it passed. A lane reg
 leaves through a buffer beside it, so that its output drives only its lane. The project's own scan
 simulation shifts a pattern through every chain of the routed netlist.
 
+Release 1.3 (ECO 1)
+-------------------
+
+Release 1.3 changes one register. A write of ``SNAPSHOT`` with bits 0 and 1 set copies the counters
+into the snapshot bank as before and restarts every counter on the same core_clk edge, so software
+that writes 0x3 once a superframe reads each interval's events directly and no longer needs to
+subtract snapshots. A write of 0x1 behaves as in release 1.2, and bit 1 alone does nothing. Only
+``UNDERRUN`` can still saturate within one superframe with anchors on time, because it counts slots.
+Exact underrun counts need a snapshot at least every 65,535 core_clk cycles (61.7 us). The interface
+specification gives the full behaviour (Restart with the snapshot, and Where requests meet).
+
+The change was made as an ECO on release 1.2's routed database: no cell of release 1.2 moved, the
+outline, pins and pin order are unchanged, and the clock trees gained two registers on existing
+leaves. The ports, their budgets and the lane windows are those of release 1.2 within a fraction of a
+picosecond (``runs/trial-42.rst``). The hclk scan chain has 505 flops and one core_clk chain 826. Its
+views are in ``views/eco1/``, built by ``make eco-views`` from ``build/eco/final/``. Release 1.3 is not
+signed off yet (see the README).
+
 Open items
 ----------
 

@@ -529,6 +529,9 @@ Changes since the freeze:
        the event counters. With a register per unit the synchronizer's net has 26 reset registers and
        16 ready gates as loads, and each unit's net serves that unit alone.
 
+ECO 1 (release 1.3) changes ``ahb_regs.sv`` through a patch outside ``rtl/`` (see ECO 1 below), so
+the frozen RTL builds release 1.2 as before.
+
 ECO 1: counters restarted by SNAPSHOT
 -------------------------------------
 

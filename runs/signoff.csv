@@ -17,3 +17,21 @@ bowfin_sfa,setup_slack_ns,0.011999
 bowfin_sfa,synth_cells,49940
 bowfin_sfa,timed_endpoints,54310
 bowfin_sfa,wire_length_um,304856
+bowfin_sfa_eco1,bench_lane_symbols_per_cycle,8
+bowfin_sfa_eco1,bench_payload_fill_pct,100
+bowfin_sfa_eco1,bench_workload_end_ns,20903
+bowfin_sfa_eco1,bench_workload_start_ns,4643
+bowfin_sfa_eco1,cell_area_um2,9398.82
+bowfin_sfa_eco1,core_area_um2,18298.5
+bowfin_sfa_eco1,die_area_um2,19502.2
+bowfin_sfa_eco1,excepted_endpoints,1114
+bowfin_sfa_eco1,exceptions,16
+bowfin_sfa_eco1,hold_slack_ns,0.003755
+bowfin_sfa_eco1,max_delays_ns,14.941
+bowfin_sfa_eco1,multicycles,-1
+bowfin_sfa_eco1,period_ns,0.941
+bowfin_sfa_eco1,power_mw,100.281
+bowfin_sfa_eco1,setup_slack_ns,0.011999
+bowfin_sfa_eco1,synth_cells,50031
+bowfin_sfa_eco1,timed_endpoints,54318
+bowfin_sfa_eco1,wire_length_um,309658

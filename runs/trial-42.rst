@@ -84,37 +84,27 @@ that the repair leaves below its margin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 16 16 16 16
+   :widths: 28 24 24 24
 
-   * - worst slack (ps)
-     - release 1.2 (clean-24)
-     - trial-42 routed
-     - trial-42 final
-     - sign-off, trial-42
-     -
+   * - worst slack (ps), stage's own sessions
+     - after routing
+     - after the delay cell
+     - release 1.2's stage figures
    * - func SS setup / hold
+     - +12.00 / +11.58
+     - +12.00 / +11.58
      - +12.0 / +11.6
-     - +12.00 / +11.58
-     - +12.00 / +11.58
-     - 
-     -
    * - func FF setup / hold
-     - +19.0 / +4.6
      - +18.99 / -2.01
      - +18.99 / +4.32
-     -
-     -
+     - +19.0 / +4.6
    * - shift SS setup / hold
-     - 
      - +877.15 / +12.56
      - +877.14 / +12.55
      -
-     -
    * - shift FF setup / hold
-     - +3.7 hold
      - +928.89 / -2.01
      - +928.87 / +4.85
-     -
      -
 
 The stage's own figures come from one-corner sessions of ``signoff/scripts/corner.tcl``; in shift mode
@@ -151,3 +141,95 @@ shift, four-state run on the patched RTL, view ports on the ECO's views.
    * - scan chains
      - 16, 12,887 flops
      - 16, 12,889 flops (hclk chain 505, one core chain 826)
+
+Sign-off
+--------
+
+The sign-off command on the ECO's configuration (``signoff run signoff/bowfin_sfa_eco1.toml``) passed
+30 checks and failed ``record`` only, because ``runs/signoff.csv`` had no rows for the ECO yet:
+
+::
+
+  PASS  frozen       7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl ...      12913 of 12913 registers' next states proved equal to the RTL
+  PASS  crossings    9 of 9 items passed
+  PASS  goals        7 of 7 items passed
+  ERROR record       0 of 1 items passed
+  figures: cells_added=1919 cells_removed=1554 cells_resized=0 cells_moved=0 nets_rerouted=4356
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - sign-off figure
+     - release 1.2 (clean-24)
+     - trial-42
+   * - setup, func SS (lane output) / FF (ps)
+     - +12.0 / +19.0
+     - +12.0 / +19.0
+   * - hold, func SS / FF (ps)
+     - +11.6 / +4.6
+     - +11.6 / +4.3
+   * - hold, shift SS / FF (ps)
+     - +4.5 / +3.7
+     - +4.3 / +3.8
+   * - port registers against their mean, SS (ps)
+     - 19.2
+     - 19.3
+   * - clock-pin slew at TT (ps)
+     - 30.4
+     - 30.4
+   * - static IR drop
+     - 2.03%
+     - 2.03%
+   * - power at SS on the workload (mW)
+     - 100.27
+     - 100.28
+   * - synthesized cells / cell area (um2)
+     - 49,940 / 9,378.7
+     - 50,031 / 9,398.8
+   * - coverage, lines / branches
+     - 100% / 100%
+     - 99.6% / 99.6% (the restart branch, which release 1.2's bench never takes)
+   * - mutants
+     - 96.7% with the extra bench
+     - 96.7% with the extra bench, mutant 23 surviving
+
+The ECO's goals held: ``cells_moved`` 0 (at most 0), ``cells_added`` 1,919 (at most 2,400),
+``cells_removed`` 1,554 (at most 1,650) and ``nets_rerouted`` 4,356 (at most 6,000).
+
+Lane table
+----------
+
+The lane table (``views/eco1/lane_timing.csv`` against ``views/lane_timing.csv``) gives every lane's
+earliest and latest data edge exactly as release 1.2 at SS and FF. Each forwarded clock arrives
+0.3 to 0.6 ps later, from the two new registers' load on the trees:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - lane, SS
+     - fwd_clk insertion, release 1.2 / trial-42 (ps)
+     - earliest data (ps)
+     - latest data (ps)
+   * - 0
+     - 333.5 / 334.1
+     - -15.8
+     - +17.7
+   * - 2
+     - 334.7 / 335.2
+     - -18.4
+     - +16.7
+   * - 4
+     - 339.7 / 340.2
+     - -17.6
+     - +15.1
+   * - 7
+     - 336.4 / 336.9
+     - -16.8
+     - +16.0
+
+Not run here: the ECO's own bench runs (they came later), ``signoff run --release`` and a
+``make signoff`` from a clean checkout.

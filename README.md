@@ -164,5 +164,17 @@ The bad inputs were made by hand from the named databases and files and are not 
 - The lane multicycle paths (0 for setup, -1 for hold against the forwarded clocks) rest on the
   bench's check, in every run, that every lane output changes only at a rising edge of its own
   fwd_clk.
+- ECO 1's bench run `restart` (in `eco/tb.patch`) has known gaps. The counter read whose address
+  phase falls in the last cycle of a held `SNAPSHOT` (the interface specification, Where requests
+  meet) is not driven, because the bench's AHB master does not pipeline. The copy edge cannot be seen
+  at the ports, so the event at that edge is shown by the exact sum of two snapshots, not by reading 1.
+  UNDERRUN, SUPERFRAMES and the anchor counters are checked against the bench's own counts from the
+  lanes, not the model's. An RTL copy that clears the restart bit on `hresetn` passes every run,
+  because at the stated clocks the core always copies within one hclk cycle of the request rising,
+  which is the plan's own argument for leaving the bit without a reset.
+- The mutant draw of the sign-off command leaves mutant 23 (above) as the only survivor of the ECO's
+  bench. A second draw (seed 2) left beam 6's `near_end` stuck at 0 in `frame_queue.sv` alive,
+  release 1.2 logic whose effect needs a frame's last words to arrive inside a window where the order
+  is free, and no run stalls the mapper that precisely. No test was added for it yet.
 - The sign-off command's deck run checks a fifth of the layout's 10 um windows (its rule for dies
   of this size), so the drc pass covers those windows only.
