@@ -52,7 +52,7 @@ ECO_FINAL_DIR := $(ECO_BUILD)/final
 ECO_FINAL_ODB := $(ECO_FINAL_DIR)/bowfin_sfa.odb
 ECO_FINAL_GDS := $(ECO_FINAL_DIR)/bowfin_sfa.gds
 ECO_LOGS := $(ECO_BUILD)/logs
-ECO_STAGE = set -o pipefail; mkdir -p $(ECO_LOGS); ECO_BUILD=$(ECO_BUILD) $(OPENROAD_STAGE)
+ECO_STAGE = mkdir -p $(ECO_LOGS); export ECO_BUILD=$(ECO_BUILD); $(OPENROAD_STAGE)
 
 .PHONY: eco eco-cones eco-route eco-final eco-views eco-views-update eco-own-checks eco-signoff eco-except eco-picture eco-route-changes
 
@@ -68,7 +68,8 @@ $(ECO_CONES): $(ECO_NETLIST) $(SYNTH_NETLIST) $(FLOW_SETTINGS) eco/scripts/cones
 	mv $@.tmp $@
 
 $(ECO_ROUTED): $(ECO_CONES) $(FINAL_ODB) constraints/func.sdc $(FLOW_SCRIPTS)/load.tcl eco/scripts/legalize.tcl eco/scripts/eco.tcl
-	$(ECO_STAGE) RELEASE_ODB=$(FINAL_ODB) CONE_FILE=$(ECO_CONES) eco/scripts/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco.log
+	export RELEASE_ODB=$(FINAL_ODB) CONE_FILE=$(ECO_CONES); \
+		$(ECO_STAGE) eco/scripts/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco.log
 
 $(ECO_FINAL_ODB): $(ECO_ROUTED) constraints/func.sdc constraints/shift.sdc $(FLOW_SCRIPTS)/load.tcl \
 		eco/scripts/legalize.tcl eco/scripts/eco_finish.tcl signoff/scripts/extract.tcl signoff/scripts/corner.tcl
