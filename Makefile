@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 CONFIG := signoff/bowfin_sfa.toml
 
-.PHONY: all model cases bench function ci early signoff clean
+.PHONY: all model cases bench function ci ci-function early signoff clean
 
 all: place
 
@@ -30,8 +30,12 @@ include flow/views.mk
 include signoff/own.mk
 include eco/eco.mk
 
-# what CI runs on every landing
-ci: model eco-model function eco-function views-check place check-floorplan early
+# what CI runs on every landing. The function checks of release 1.2 and of ECO 1 run side by side,
+# each grouped in the log, to keep CI near its 20 minutes.
+ci: model eco-model ci-function views-check place check-floorplan early
+
+ci-function:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target function eco-function
 
 # everything from a clean checkout to GDS, release 1.2 and then ECO 1 on its database, each with the
 # sign-off command and the own scripts. Every step runs whatever an earlier one gave, and the target
