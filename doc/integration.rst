@@ -299,8 +299,8 @@ The change was made as an ECO on release 1.2's routed database: no cell of relea
 outline, pins and pin order are unchanged, and the clock trees gained two registers on existing
 leaves. The ports, their budgets and the lane windows are those of release 1.2 within a fraction of a
 picosecond (``runs/trial-42.rst``). The hclk scan chain has 505 flops and one core_clk chain 826. Its
-views are in ``views/eco1/``, built by ``make eco-views`` from ``build/eco/final/``. Release 1.3 is not
-signed off yet (see the README).
+views are in ``views/eco1/``, built by ``make eco-views`` from ``build/eco/final/``. Release 1.3 is run
+clean-28 (commit dce828e), whose ECO database is byte for byte trial-42's.
 
 Open items
 ----------

@@ -23,38 +23,40 @@ crossings (see the plan, Floorplan and Clock tree). The RTL is frozen (see the p
 Release 1.1 (the flow of commit aa016e6, its files in 97b3a7e, runs clean-19 and clean-21) and
 release 1.0 (commit 78d3b7a, run clean-16) build from their commits.
 
-**Release 1.3 (ECO 1) is not signed off yet.** It adds one function to release 1.2: a `SNAPSHOT`
-write with bits 0 and 1 set also restarts every counter on the copy edge (the interface
-specification, Restart with the snapshot). It is an engineering change order on release 1.2's final
-database (the plan, ECO 1): release 1.2's RTL, bench and flow stay as they are, the change is the
-patch set in `eco/`, and `make eco` builds it on the database that `make` builds for release 1.2.
-Trial-42 ran the ECO's stages on clean-27's database, and the sign-off command on the ECO's
-configuration (`signoff/bowfin_sfa_eco1.toml`) passed every check but `record`, which had no recorded
-figures yet (`runs/trial-42.rst`). That run used release 1.2's bench on the patched RTL. The release
-still needs one `make signoff` from a clean checkout with the ECO's own bench runs, and
-`signoff run --release` on both configurations. Release 1.2 stays buildable and signed off from its
-commit b78ab3f, and `make signoff` from this commit builds it byte for byte before the ECO.
+**Release 1.3 (ECO 1) is signed off: commit dce828e, run clean-28.** It adds one function to release
+1.2: a `SNAPSHOT` write with bits 0 and 1 set also restarts every counter on the copy edge (the
+interface specification, Restart with the snapshot). It is an engineering change order on release
+1.2's final database (the plan, ECO 1): release 1.2's RTL, bench and flow stay as they are, the change
+is the patch set in `eco/`, and `make eco` builds it on the database that `make` builds for release
+1.2. `make signoff` from a clean checkout of dce828e, with an empty HOME, built release 1.2 byte for
+byte as clean-24, then the ECO, and gave SIGNOFF PASS for both configurations (`bowfin_sfa` and
+`bowfin_sfa_eco1`), every own script passed on both final databases, and `signoff run --release`
+passed on both (`runs/clean-28.rst`). No cell of release 1.2 moved: the ECO added 1,919 cells, removed
+1,554 and rerouted 4,356 nets. Release 1.2 stays buildable and signed off from its commit b78ab3f, and
+its views and lane table stay in `views/`; release 1.3's are in `views/eco1/`. The table gives release
+1.3's figures.
 
-| target (SS, 0.63 V, 100 C, with OCV) | specification | measured | run |
+| target (SS, 0.63 V, 100 C, with OCV) | specification | release 1.3 | run |
 |---|---|---|---|
-| core_clk period, setup | 941 ps, 28 ps uncertainty | +12.0 ps at SS on a lane output and +17.5 ps on register paths, +19.0 ps at FF, both modes | clean-24 |
-| hold, SS and FF | 8 ps uncertainty | +11.6 ps at SS, +4.6 ps at FF; shift mode +4.5 ps at SS, +3.7 ps at FF | clean-24 |
-| core_clk skew | 80 ps | 69.4 ps at SS, 44.7 ps at FF (own script) | clean-24 |
-| insertion delay, sinks and fwd_clk pins | 350 ps | 339.7 ps at SS, 210.3 ps at FF, from the core_clk port buffer's input (own script) | clean-24 |
-| lane data to its forwarded clock | within 35 ps at SS and FF | every lane within 18.4 ps at SS and 11.0 ps at FF (`views/lane_timing.csv`) | clean-24 |
-| lane-to-lane forwarded clocks | 150 ps | 8.8 ps at SS | clean-24 |
-| port registers against their mean | 25 ps | 20.2 ps at SS, 15.3 ps at FF (own script); 19.2 ps at SS (sign-off command) | clean-24 |
-| SRAM clock pins against their input registers | 40 ps | 31.4 ps at SS | clean-24 |
-| clock nets across an SRAM column | only the flow's own trunks | 0 others; 10 trunks, each between two SRAMs | clean-24 |
-| clock-pin slew at TT | 60 ps | 30.4 ps (sign-off command), 43.2 ps at most on every clock-tree pin (own script) | clean-24 |
-| signal slew | 320 ps | 312 ps | clean-24 |
-| SLVT share of cells | 28% or less | 14.05% | clean-24 |
-| outline, utilization | 1.4 to 1, 52% at start; die area goal 19,510 um2 or less | core 114.48 x 159.84 um (1.40), die 118.80 x 164.16 um = 19,502 um2; 64.2% final | clean-24 |
-| placed cells | about 49,000 | 49,940 after synthesis, 56,760 final | clean-24 |
-| signal routing | M1 to M7 | M2 to M7, no overflow, no violation after routing | clean-24 |
-| static IR drop | 2.5% per rail | 2.03% (3.5 mW a SRAM, an estimate) | clean-24 |
+| core_clk period, setup | 941 ps, 28 ps uncertainty | +12.0 ps at SS on a lane output and +17.6 ps on register paths, +19.0 ps at FF, both modes (release 1.2: +12.0, +17.5, +19.0) | clean-28 |
+| hold, SS and FF | 8 ps uncertainty | +11.6 ps at SS, +4.3 ps at FF; shift mode +4.3 ps at SS, +3.8 ps at FF (release 1.2: +11.6, +4.6; +4.5, +3.7) | clean-28 |
+| core_clk skew | 80 ps | 68.7 ps at SS, 44.4 ps at FF (own script) | clean-28 |
+| insertion delay, sinks and fwd_clk pins | 350 ps | 340.2 ps at SS, 210.6 ps at FF, from the core_clk port buffer's input (own script) | clean-28 |
+| lane data to its forwarded clock | within 35 ps at SS and FF | every lane within 18.4 ps at SS and 11.0 ps at FF (`views/eco1/lane_timing.csv`, the same windows as release 1.2) | clean-28 |
+| lane-to-lane forwarded clocks | 150 ps | 8.7 ps at SS | clean-28 |
+| port registers against their mean | 25 ps | 20.3 ps at SS, 15.2 ps at FF (own script); 19.3 ps at SS (sign-off command) | clean-28 |
+| SRAM clock pins against their input registers | 40 ps | 32.4 ps at SS | clean-28 |
+| clock nets across an SRAM column | only the flow's own trunks | 0 others; release 1.2's trunks | clean-28 |
+| clock-pin slew at TT | 60 ps | 30.4 ps (sign-off command), 43.7 ps at most on every clock-tree pin (own script) | clean-28 |
+| signal slew | 320 ps | 310 ps | clean-28 |
+| SLVT share of cells | 28% or less | 14.00% | clean-28 |
+| outline, utilization | 1.4 to 1, 52% at start; die area goal 19,510 um2 or less | core 114.48 x 159.84 um (1.40), die 118.80 x 164.16 um = 19,502 um2; 64.3% final | clean-28 |
+| placed cells | about 49,000 | 50,031 after synthesis, 57,125 final (release 1.2: 49,940 and 56,760) | clean-28 |
+| ECO 1 | no cell of release 1.2 moved; the plan's targets | 0 moved, 1,919 added (at most 2,400), 1,554 removed (at most 1,650), 4,356 nets rerouted (at most 6,000) | clean-28 |
+| signal routing | M1 to M7 | M2 to M7, no violation after routing; the ECO kept M6 and M7 but for 18 nets | clean-28 |
+| static IR drop | 2.5% per rail | 2.03% (3.5 mW a SRAM, an estimate) | clean-28 |
 | throughput | 8 lane symbols a cycle, 100% payload fill | 8.0 and 100 | bench `workload` |
-| mutants | (sign-off bar 85%) | 93.3% (28 of 30) by the design's own bench, which is what the sign-off command holds at a release; 96.7% with its extra bench of SRAM access checks; two survivors (Open items) | clean-24 |
+| mutants | (sign-off bar 85%) | 93.3% (28 of 30) by the design's own bench at `--release`, as release 1.2; survivors 13 and 23 (Open items); 100% line and branch coverage of the patched RTL | clean-28 |
 
 Figures that involve the SRAMs rest on their typical-only Liberty view and are estimates. The run
 records are in `runs/` (`index.rst` is the table of runs); the integration notes are in
@@ -134,7 +136,7 @@ The bad inputs were made by hand from the named databases and files and are not 
   buffer or two shallower or deeper than their neighbours. Some trunks carry one load, and one trunk
   copy feeds another through the same crossing and back. SRAM taps may hang on the clock-gate tree's
   delay nets. A version that keeps each move within its tree and level (trial-40) left 17 trunks and
-  a later SRAM tap, and is not in the flow (`runs/trial-30-40.rst`). Clean-24's figures above are
+  a later SRAM tap, and is not in the flow (`runs/trial-30-40.rst`). The figures above are
   measured on the routed layout with these faults in it.
 - Port registers. 528 of the 666 port registers stand behind the input stages' clock gates, and the
   flow does not place them by their clock arrival. The own clock report holds all of them to 25 ps
