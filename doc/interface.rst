@@ -2,7 +2,7 @@ Bowfin-SFA interface
 ====================
 
 This is what the block shows at its ports and registers. It is written to be verified from. The
-internal structure that produces it is in the plan (``plan.rst``).
+internal structure that produces it is in the plan.
 
 All core-side ports are sampled and driven on the rising edge of ``core_clk``. All AHB ports are on
 the rising edge of ``hclk``. In the text, "edge c" is a rising edge of ``core_clk`` and a value that is
@@ -136,8 +136,9 @@ pairing are:
   ``in_sof`` high. A frame should hold 90 L symbols. The block tolerates other counts as described
   under Frame integrity.
 * The mapper may send descriptors and symbols independently. A frame's first symbol may be accepted
-  before its descriptor. It then waits in the input stage, with ``in_ready`` low, until the descriptor
-  has been accepted. Nothing is lost and the order is kept.
+  before its descriptor. It then waits in the input stage until the descriptor has been accepted. The
+  symbol channel takes at most one more symbol after such an ``in_sof``, and ``in_ready`` then stays
+  low until the descriptor has been accepted. Nothing is lost and the order is kept.
 * Symbols that arrive with no frame open (after a core reset, or after a dropped or closed frame) are
   discarded up to the next ``in_sof``.
 
@@ -146,7 +147,11 @@ with an odd number of symbols leaves the last word half used.
 
 The symbol queue holds 256 symbols (128 words). While it is full, ``in_ready`` is low. The
 descriptor queue also holds the frame being sent and the frames whose symbols are still arriving, so
-``desc_ready`` can be low while fewer than ``DESC_DEPTH`` frames wait to start.
+``desc_ready`` can be low while fewer than ``DESC_DEPTH`` frames wait to start. Entries are freed in
+order. An entry is freed, and ``desc_ready`` rises if it was low for want of room, no later than the
+edge at which its frame's last slot is on the lane, or, for a dropped descriptor, the edge at which
+the first slot of the data CU that it was dropped for is on the lane. A dropped frame that has symbols
+is freed only once its ``in_sof`` has been accepted.
 
 Superframe
 ----------
@@ -263,6 +268,8 @@ A dummy frame (dummy flag set) of L CUs sends L CUs of dummy symbols. Frames and
 data; neither is cut by a pilot CU, which is inserted between their CUs.
 
 The decision for a data CU is taken from the state in the last cycle of the CU (or header) before it.
+A descriptor, symbol or ``in_sof`` accepted at least 24 cycles before the CU's first slot leaves the
+lane is part of that state. One accepted later may or may not be.
 In the workload case, where the mapper is never stalled and the frames exactly fill the data CUs,
 every data CU carries a frame.
 
@@ -273,14 +280,18 @@ A started frame takes exactly 90 L symbol slots. Its symbols fill them in order.
 has not arrived in time is an **underrun**: it is sent as a dummy symbol, and the beam's ``UNDERRUN``
 counter counts the slot. The late symbol is not sent in a later slot. It is discarded, because the
 frame's later symbols keep their own slots. Symbols 2k and 2k+1 of a frame share a word, and a
-symbol is in time when both are accepted at least 24 cycles before its slot leaves the lane. A symbol
-accepted after its slot has left is always an underrun, and in between the outcome is free.
+symbol is in time when both are accepted at least 24 cycles before its slot leaves the lane. The last
+symbol of a frame with an odd number of symbols is in time when it and the next frame's ``in_sof`` are
+both accepted at least 24 cycles before its slot leaves the lane. A symbol accepted after its slot has
+left is always an underrun, and in between the outcome is free.
 
 A frame whose symbols end before its slots (a **short frame**) is padded with dummy symbols and counted
-once in ``SHORT``. The block knows that a frame has ended once the next frame's ``in_sof`` has been
-accepted, or when the frame's last word is half used. Until then a missing symbol is an underrun. A
-frame with more than 90 L symbols (a **long frame**) is counted once in ``LONG``, at its first extra
-symbol, and its extra symbols are discarded up to the next ``in_sof``. Symbols that arrive for a frame
+once in ``SHORT``. A frame whose end becomes known only after its last slot has left is not counted in
+``SHORT``, and its missing slots are underruns. The block knows that a frame has ended once the next
+frame's ``in_sof`` has been accepted. A missing slot that leaves the lane at least 24 cycles after that
+is padding, and an earlier one may be an underrun. A frame with more than 90 L symbols (a **long
+frame**) is counted once in ``LONG``, at its first extra symbol, and so is a dropped frame. Its extra
+symbols are discarded up to the next ``in_sof``. Symbols that arrive for a frame
 whose slots are already used up are discarded. None of these moves a later frame: each frame starts at
 its own ``in_sof``.
 
@@ -300,8 +311,11 @@ superframe continues from there.
 * An anchor at any other point, the header included, is **early**. The current superframe is cut and
   the header starts at edge c+7. Frames and dummy frames in flight are closed at once and their
   remaining symbols are discarded. A frame whose start was decided but whose first slot has not been
-  sent stays at the head of the queue. The ``EARLY_ANCHORS`` counter counts it. A frame cut this way
-  is not a short frame. Whether its discarded symbols count it as a long frame is not specified.
+  sent stays at the head of the queue. A descriptor whose drop was decided for a data CU that the
+  anchor removes is dropped either then or at the next decision, and which one is free. The
+  ``EARLY_ANCHORS`` counter counts the anchor. A frame cut this way is counted in ``SHORT`` only if its
+  padding began before the cut. Whether its discarded symbols count it as a long frame is not
+  specified.
 * ``anchor`` held high through a core reset is not an anchor when the reset ends: it must fall first.
   After a core reset the anchor register reads high until the fourth edge after ``core_rst_n`` rises,
   so the earliest anchor that counts is launched at that edge, the same edge at which the readies can
@@ -320,7 +334,8 @@ beam) are written by software on hclk. They have no effect until an apply:
 #. Software writes ``APPLY``. The block copies every configuration register into a transfer bank on
    hclk and holds the write in wait states (``hreadyout`` low).
 #. The core copies the transfer bank into its pending bank and acknowledges. The write then ends
-   with an OKAY response. This takes at most 16 hclk cycles.
+   with an OKAY response. This takes at most 16 hclk cycles, or up to 16 more just after an
+   ``hresetn`` that abandoned a held write (see Where requests meet).
 #. The pending bank becomes the active bank at the start of the next superframe (on time, early or
    after a missed anchor). So a seed, index or length never changes inside a superframe.
 
@@ -345,7 +360,8 @@ core reset. From release 1.3 a ``SNAPSHOT`` with restart also restarts it (see b
 counters from a snapshot bank:
 
 #. Software writes ``SNAPSHOT``. The write is held in wait states until the core has copied all counters
-   into the snapshot bank on one edge of core_clk and acknowledged (at most 16 hclk cycles).
+   into the snapshot bank on one edge of core_clk and acknowledged (at most 16 hclk cycles, or up to 16
+   more just after an ``hresetn`` that abandoned a held write).
 #. Software then reads the counter registers, which return the snapshot bank without wait states.
 
 The snapshot bank has no reset. Its contents are undefined until the first snapshot. A ``hresetn`` does
@@ -368,7 +384,26 @@ only ``UNDERRUN``, which counts slots, can get there within one superframe (a su
 The copy edge falls inside the ``SNAPSHOT`` write. An event at a core_clk edge no later than the write's
 address phase is in this snapshot. With restart, an event after the write's last cycle (the one with
 ``hreadyout`` high) is in the next snapshot only. An event in between is in exactly one of the two, and
-which one is free.
+which one is free. The edge of each counter's event lies within these bounds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - counter
+     - edge of the event
+   * - ``UNDERRUN``
+     - within 24 cycles before the underrun slot leaves the lane
+   * - ``SHORT``
+     - from the edge at which the next frame's ``in_sof`` is accepted to 24 cycles after the frame's
+       last slot leaves the lane
+   * - ``LONG``
+     - within 24 cycles after the first extra symbol is accepted
+   * - ``DROPPED``
+     - from 32 cycles before to 8 cycles after the first slot of the data CU that the drop was decided
+       for leaves the lane
+   * - ``EARLY_ANCHORS``, ``MISSED_ANCHORS``, ``SUPERFRAMES``
+     - from 12 cycles before to 1 cycle after the first header symbol of the superframe is on the lanes
 
 Bit 1 is taken only together with bit 0. A write with bit 1 alone does nothing, like any ``SNAPSHOT``
 write with bit 0 clear, and a ``SNAPSHOT`` with bit 0 alone copies without a restart, as in release 1.2.
@@ -406,7 +441,9 @@ Every register is 32 bits at a word address. Bits not listed read 0 and are igno
      - ``STATUS``
      - R
      -
-     - bit 0: the core is in reset (synchronized to hclk)
+     - bit 0: the core is in reset (synchronized to hclk). It reads 1 from at most 4 core_clk cycles
+       plus 3 hclk cycles after ``core_rst_n`` falls, and 0 from at most 5 core_clk cycles plus 4 hclk
+       cycles after it rises
    * - 0x010
      - ``SF_CUS``
      - RW
@@ -477,7 +514,7 @@ with ``hreadyout`` low and ``hresp`` high, then one with both high) and has no e
 
 * ``hsize`` is not 2 (word), or ``haddr[1:0]`` is not 0;
 * it writes a value whose ``SEED`` field (bits 17:0) or ``SF_CUS`` field (bits 12:0) is 0;
-* it writes ``APPLY`` or ``SNAPSHOT`` while the core is in reset (``STATUS`` bit 0).
+* it writes ``APPLY`` or ``SNAPSHOT`` with bit 0 set while the core is in reset (``STATUS`` bit 0).
 
 If ``core_rst_n`` falls while an ``APPLY`` or ``SNAPSHOT`` is held, the write ends with ERROR or OKAY,
 whichever the crossing gives first. A ``SNAPSHOT`` cut this way may have copied the counters as they
@@ -488,7 +525,9 @@ An ``APPLY`` cut this way may have reached the pending bank, which
 the reset clears, and the automatic apply after the reset copies the registers again.
 
 Reads of unmapped addresses return 0, and writes to them or to read-only registers are ignored, both
-with OKAY. A write of ``APPLY`` or ``SNAPSHOT`` with bit 0 clear does nothing and ends with OKAY at once.
+with OKAY, unless ``hsize`` or ``haddr[1:0]`` is wrong, which ends with ERROR at any address. A write
+of ``APPLY`` or ``SNAPSHOT`` with bit 0 clear does nothing and ends with OKAY at once, also while the
+core is in reset.
 
 Resets
 ------
@@ -573,7 +612,11 @@ Where requests meet
    * - core reset and traffic on any channel
      - nothing is accepted while the core is in reset; all held frames are lost
    * - ``hresetn`` and a held ``APPLY`` or ``SNAPSHOT``
-     - the transfer is abandoned; whether the copy still happens is free, but a copy that has started
-       finishes, and the next request waits for it
+     - the transfer is abandoned, and whether the copy still happens is free. A copy that goes ahead is
+       done within 32 hclk cycles of the reset, and an ``APPLY`` or ``SNAPSHOT`` written within that
+       time waits for it, so it is held up to 16 hclk cycles longer than usual
+   * - ``hresetn`` during the automatic apply after a core reset
+     - the core keeps either the configuration registers as they stood before the ``hresetn`` or their
+       reset values, and which one is free
    * - a frame's first symbol and its descriptor
      - either order, or the same edge; the symbol waits in the input for its descriptor

@@ -2,7 +2,7 @@
 
 # In shift mode scan_clk runs both trees, so paths from the hclk bank into the core bank become
 # same-clock paths, with the two trees' insertion difference as skew. Functional-mode repair never
-# sees them. Delay added here sits on core_clk to hclk crossings in functional mode, which are
+# sees them. Delay added here sits on hclk to core_clk crossings in functional mode, which are
 # bounded by a max delay of one core_clk period.
 source [file join [file dirname [info script]] load.tcl]
 read_corners
