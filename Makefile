@@ -30,22 +30,25 @@ include flow/views.mk
 include signoff/own.mk
 include eco/eco.mk
 
-# what CI runs on every landing. The function checks of release 1.2 and of ECO 1 run side by side,
-# each grouped in the log, to keep CI near its 20 minutes.
-ci: model eco-model ci-function views-check place check-floorplan early
+# what CI runs on every landing. The function checks of release 1.2 and of ECO 2, with coverage and
+# mutants, and ECO 1's bench run side by side, each grouped in the log, to keep CI near its 20 minutes.
+# ECO 2's bench holds ECO 1's runs, on RTL that holds ECO 1's change.
+ci: model eco1-model eco2-model ci-function views-check place check-floorplan early
 
 ci-function:
-	$(MAKE) --no-print-directory -j 2 --output-sync=target function eco-function
+	$(MAKE) --no-print-directory -j 3 --output-sync=target function eco1-bench eco2-function
 
-# everything from a clean checkout to GDS, release 1.2 and then ECO 1 on its database, each with the
-# sign-off command and the own scripts. Every step runs whatever an earlier one gave, and the target
-# fails if any did.
+# everything from a clean checkout to GDS: release 1.2, ECO 1 on its database and ECO 2 on ECO 1's,
+# each with the sign-off command and the own scripts. Every step runs whatever an earlier one gave,
+# and the target fails if any did.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory flow-signoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff || status=1; \
+	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
 	exit $$status
 
 early: $(PLACED_ODB)

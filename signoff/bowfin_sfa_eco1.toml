@@ -109,7 +109,7 @@ top = "bowfin_sfa_tb"
 files = ["build/eco/src/tb/bowfin_sfa_tb.sv", "build/eco/src/tb/sram_access_checks.sv"]
 plusargs = ["+test=smoke"]
 
-# Release 1.3's committed hand-off views, renewed by make eco-views-update
+# Release 1.3's committed hand-off views, renewed by make eco1-views-update
 [[rebuilt]]
 committed = "views/eco1/bowfin_sfa.lef"
 built = "build/eco/views/bowfin_sfa.lef"
@@ -120,7 +120,7 @@ built = "build/eco/views/bowfin_sfa_*.lib"
 
 # Release 1.2's layout stays: no cell of it moves, and only the old cones of the changed registers
 # go. The new registers join the clock trees as sinks. Both lists of exceptions are in the included
-# except file, which make eco-except writes from the ECO stage's own lists.
+# except file, which make eco1-except writes from the ECO stage's own lists.
 [frozen]
 start = "build/flow/final/bowfin_sfa.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

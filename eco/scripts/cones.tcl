@@ -1,6 +1,5 @@
-# ECO 1: the fan-in cones of the changed registers in the patched netlist, written as a list of
-# cells, connections, leaves and sinks that eco.tcl builds into release 1.2's database
-
+# The fan-in cones of an ECO's changed registers in the patched netlist, written as a list of cells,
+# connections, leaves and sinks that eco.tcl builds into the start database
 source $::env(FLOW_SETTINGS)
 suppress_message ORD 2056
 suppress_message STA 1212
@@ -21,14 +20,10 @@ proc plain {name} {
   return [string map {\\ ""} $name]
 }
 
-# The patch changes the next value of every counter bit and the enable of every counter's clock
-# gate. Registers that release 1.2 does not have are added with their cones.
-set changed_pins {
-  {u_registers.g_counters\[*\].count\[*\]$_SDFF_PP0_} D
-  {u_registers.g_counters\[*\].u_counter_gate/*} ENA
-}
+# The ECO's changed pins, as patterns of instance and pin, and their count
+source $::env(CHANGED_PINS)
 
-# Register names of release 1.2's synthesized netlist, top level only, as OpenROAD prints them
+# Register names of the start database's synthesized netlist, top level only, as OpenROAD prints them
 set release_names {}
 set channel [open $::env(RELEASE_NETLIST)]
 while {[gets $channel line] >= 0} {
@@ -68,8 +63,8 @@ foreach inst [$block getInsts] {
     lappend sinks [$inst findITerm D]
   }
 }
-if {[llength $sinks] != 560 + 35 + [llength $new_registers]} {
-  error "[llength $sinks] changed pins, expected 595 and one for each of [llength $new_registers] new registers"
+if {[llength $sinks] != $expected_pins + [llength $new_registers]} {
+  error "[llength $sinks] changed pins, expected $expected_pins and one for each of [llength $new_registers] new registers"
 }
 
 # Cones, back from each sink to leaves
@@ -114,7 +109,7 @@ while {[llength $work] > 0} {
 
 # Written as Tcl commands: register, cell, pin, leaf, sink
 set channel [open $::env(CONE_FILE) w]
-puts $channel "# ECO 1 cones from $::env(ECO_NETLIST), written by eco/scripts/cones.tcl"
+puts $channel "# Cones from $::env(ECO_NETLIST), written by eco/scripts/cones.tcl"
 foreach inst $new_registers {
   set clock [[$inst findITerm CLK] getNet]
   puts $channel [list register [plain [$inst getName]] [[$inst getMaster] getName] [$clock getName]]

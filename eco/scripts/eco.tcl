@@ -1,10 +1,11 @@
-# ECO 1 on release 1.2's final database: the patched cones in, the old ones out, the new cells placed
-# beside their loads with every release cell locked, timing repaired on the new nets only, and the
-# touched nets routed again
+# An ECO on the final database of the release before it: the patched cones in, the old ones out, the
+# new cells placed beside their loads with every release cell locked, timing repaired on the new nets
+# only, and the touched nets routed again. New cells and nets take the ECO's name as a prefix.
 
 source flow/scripts/load.tcl
 source eco/scripts/legalize.tcl
 set eco_build $::env(ECO_BUILD)
+set prefix $::env(ECO_NAME)
 set reports $eco_build/reports
 file mkdir $reports
 
@@ -50,7 +51,7 @@ set release_status {}
 foreach inst [$block getInsts] {
   dict set release_status [$inst getName] [$inst getPlacementStatus]
 }
-puts "eco: [dict size $release_status] cells in release 1.2 without fillers"
+puts "eco: [dict size $release_status] release cells without fillers"
 set channel [open $reports/eco_release_cells.txt w]
 foreach name [dict keys $release_status] {
   puts $channel $name
@@ -121,15 +122,15 @@ foreach entry $registers {
 set nets {}
 set instances {}
 proc eco_net {name} {
-  global nets block
+  global nets block prefix
   if {![dict exists $nets $name]} {
-    set net [odb::dbNet_create $block "eco1_net_[dict size $nets]"]
+    set net [odb::dbNet_create $block "${prefix}_net_[dict size $nets]"]
     dict set nets $name $net
   }
   return [dict get $nets $name]
 }
 foreach {name master} $cells {
-  set inst [odb::dbInst_create $block [$db findMaster $master] "eco1_[regsub -all {[^A-Za-z0-9_]} $name _]"]
+  set inst [odb::dbInst_create $block [$db findMaster $master] "${prefix}_[regsub -all {[^A-Za-z0-9_]} $name _]"]
   if {$inst eq "NULL"} {
     error "cannot create $name ($master)"
   }
@@ -178,18 +179,39 @@ foreach entry $pins {
 puts "eco: cones connected"
 
 # Sinks move to the new cones. The old nets keep their other loads. Nets are kept by name from here
-# on, because a destroyed net's handle is not safe to use.
+# on, because a destroyed net's handle is not safe to use. The flow's clock tree stage copied some
+# clock gates into the other clock regions of their registers, as NAME_REGION on the same enable
+# net, so each copy's enable moves with its gate's.
 set pending {}
+set gate_copies 0
 foreach entry $sinks {
   lassign $entry inst_name pin name
-  set iterm [[find_inst $inst_name] findITerm $pin]
+  set inst [find_inst $inst_name]
+  set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
+  set moved [list $iterm]
   if {$old ne "NULL"} {
-    $iterm disconnect
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set copy_prefix "[$inst getName]_"
+      foreach other [$old getITerms] {
+        set other_name [[$other getInst] getName]
+        if {[[$other getMTerm] getName] eq $pin
+            && [string equal -length [string length $copy_prefix] $copy_prefix $other_name]} {
+          lappend moved $other
+          incr gate_copies
+        }
+      }
+    }
+    foreach moving $moved {
+      $moving disconnect
+    }
     lappend pending [$old getName]
   }
-  $iterm connect [eco_net $name]
+  foreach moving $moved {
+    $moving connect [eco_net $name]
+  }
 }
+puts "eco: $gate_copies copies of changed clock gates take their gate's new enable"
 set touched_names {}
 foreach net $touched {
   dict set touched_names [$net getName] 1
@@ -405,7 +427,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  if {![string match eco1_* [$net getName]]} {
+  if {![string match ${prefix}_* [$net getName]]} {
     $net setDoNotTouch 1
   }
 }

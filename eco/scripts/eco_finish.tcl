@@ -1,9 +1,10 @@
-# ECO 1 after routing: hold repair on the new nets from extracted parasitics, in shift mode, which
+# An ECO after routing: hold repair on the new nets from extracted parasitics, in shift mode, which
 # also holds every functional register path; then fill and the final database
 
 source flow/scripts/load.tcl
 source eco/scripts/legalize.tcl
 set eco_build $::env(ECO_BUILD)
+set prefix $::env(ECO_NAME)
 set reports $eco_build/reports
 set final $eco_build/final
 file mkdir $reports $final
@@ -106,7 +107,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  if {![string match eco1_* [$net getName]]} {
+  if {![string match ${prefix}_* [$net getName]]} {
     $net setDoNotTouch 1
   }
 }
@@ -138,8 +139,8 @@ foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -gro
     error "hold miss at [get_full_name [$path_end pin]], which no delay cell can take"
   }
   set net [$iterm getNet]
-  set cell [odb::dbInst_create $block $delay_cell eco1_hold_$delayed]
-  set delayed_net [odb::dbNet_create $block eco1_hold_net_$delayed]
+  set cell [odb::dbInst_create $block $delay_cell ${prefix}_hold_$delayed]
+  set delayed_net [odb::dbNet_create $block ${prefix}_hold_net_$delayed]
   $iterm disconnect
   [$cell findITerm A] connect $net
   [$cell findITerm Y] connect $delayed_net

@@ -1,5 +1,5 @@
-# Picture of the ECO's cells on the final layout: cells that release 1.2 does not have in red, the
-# others grey, the SRAMs black
+# Picture of the ECO's cells on the final layout: cells that the start database does not have in red,
+# the others grey, the SRAMs black
 import pya
 
 with open(release) as file:
