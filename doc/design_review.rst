@@ -9,7 +9,9 @@ trial-26's databases, before its first routed run. G1 to G8 come from a reading 
 regions (the plan, Clock regions and Port registers) against the requirements, on trial-39's
 databases while clean-24 was being routed; G1 to G4 are still open in whole or in part. E1 to E6 come
 from a reading of ECO 1 (the change request, the interface revision and the plan's ECO 1 section)
-against the requirements, before the ECO script and the bench patch were written. Each other fault was fixed in
+against the requirements, before the ECO script and the bench patch were written. H1 to H6 come from
+a reading of ECO 2 (the plan's ECO 2 section and the interface specification) against the
+requirements, before the ECO's first run. Each other fault was fixed in
 the plan or the interface specification before the RTL was written, and each has a test or a run that
 shows the fix. Bench runs are named by their ``+test`` argument.
 
@@ -406,3 +408,70 @@ back-to-back writes and counter reads around the held write gave no fault. The f
      - minor
      - the target is set from the counts of the first ECO trial (the plan, ECO 1, Targets)
      - the ECO sign-off's frozen figures against the goals
+
+
+Review of ECO 2
+---------------
+
+ECO 2 keeps a frame at the head of the queue when an early anchor's header lands on its first slot,
+and ends a frame at the next ``in_sof`` whether or not that frame's descriptor has arrived (the plan,
+ECO 2). A reader who had no part in the change read the plan's ECO 2 section and the interface
+specification against the requirements. Anchors from two cycles before to one after a decided
+frame's first slot, dummy frames, drops, multi-CU frames across a pilot CU, back-to-back anchors, the
+core reset, short frames of odd and even length, long and dropped frames, a frame closed by an anchor
+while its end was pending, ``word_space`` low at the ``in_sof``, and the next descriptor before, with
+or after the ``in_sof`` gave no fault. The findings, two of which the RTL answers as it stands:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A frame of two CUs whose first slot the header replaces: if the cut also flushed the prefetcher
+       and the read buffer as release 1.3's close does, the frame would restart with none of its
+       words in the buffer and send 180 underruns
+     - serious
+     - none needed: the cut in the ``starting`` cycle closes no entry, so the prefetcher is never told,
+       the buffer keeps the frame's words tagged with its sequence number, and ``played_count`` did
+       not move. The plan now says so
+     - bench run ``anchors``: the frame is sent in the new superframe's first data CU with no underrun
+   * - H2
+     - A short frame with ``DESC_DEPTH`` - 1 dummy descriptors behind it: if the prefetcher left a frame
+       only by jumping to the next start word, the frame's entry would never be freed
+     - serious
+     - none needed: the prefetcher leaves a complete frame at its end word with an end marker and
+       passes dummy entries without a start word. The plan now says so
+     - bench run ``integrity``: the short frame, seven dummy CUs and the next frame, in that order
+   * - H3
+     - An anchor one cycle before the first slot puts ``cut`` in the ``start_frame`` cycle. The plan did
+       not say how ``starting`` is loaded, nor that the previous frame's close is never in the
+       ``starting`` cycle
+     - moderate
+     - the plan gives ``starting`` as ``start_frame & ~cut & head_valid`` and the close term, and shows
+       that no decision is taken at an anchor's edge
+     - bench run ``anchors`` with the header one edge before, on and one edge after the first slot
+   * - H4
+     - The clock tree stage copies a clock gate into each other region of its registers on the same
+       enable net (beam 3's eight end gates have copies in the channel). Moving only the gate's enable
+       leaves the copies on the old cone, which is then kept, and their registers load under the old
+       condition
+     - moderate
+     - the ECO script moves every copy's enable with its gate's and reports the count (8)
+     - the ECO sign-off's equivalence check on the final database
+   * - H5
+     - The plan counted two new registers where each beam has two (16), and claimed a growth of eight
+       chains that it did not derive
+     - minor
+     - text corrected. Chain lengths are taken from the stitched database by the scan check
+     - the own scan shift simulation on the ECO's database
+   * - H6
+     - The plan named no test of either fault, and release 1.3 passed its bench with both
+     - minor
+     - a bench patch in ``eco/eco2/`` adds both cases, and the plan says why the reference model is
+       unchanged
+     - bench runs ``anchors`` and ``integrity`` fail on release 1.3 and pass on release 1.4

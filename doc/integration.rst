@@ -299,8 +299,33 @@ The change was made as an ECO on release 1.2's routed database: no cell of relea
 outline, pins and pin order are unchanged, and the clock trees gained two registers on existing
 leaves. The ports, their budgets and the lane windows are those of release 1.2 within a fraction of a
 picosecond (``runs/trial-42.rst``). The hclk scan chain has 505 flops and one core_clk chain 826. Its
-views are in ``views/eco1/``, built by ``make eco-views`` from ``build/eco/final/``. Release 1.3 is run
+views are in ``views/eco1/``, built by ``make eco1-views`` from ``build/eco/final/``. Release 1.3 is run
 clean-28 (commit dce828e), whose ECO database is byte for byte trial-42's.
+
+Release 1.4 (ECO 2)
+-------------------
+
+Release 1.4 mends two faults that releases 1.2 and 1.3 have at the ports. No rule of the interface
+specification changes.
+
+* An early anchor whose header begins exactly on the first slot of a frame that was decided for the
+  next data CU lost that frame: its symbols were discarded and no counter showed it. A dummy frame
+  was lost the same way, and the frame behind it started a CU early. In release 1.4 the frame stays
+  at the head of the queue and is sent in the first data CU of the new superframe.
+* A frame's end was known only once the next frame's descriptor had been taken. A short frame then
+  waited for that descriptor before it started, its missing slots were counted as underruns, and
+  with the descriptor queue full (for example a short frame followed by ``DESC_DEPTH`` - 1 dummy
+  descriptors) the beam sent dummy CUs until the next core reset. In release 1.4 the end is known
+  once the next ``in_sof`` has been accepted, whether or not its descriptor has arrived.
+
+A mapper that never sends short frames, and whose anchors never land on a frame's first slot, sees
+no difference.
+
+The mend was made as an ECO on release 1.3's routed database: no cell of release 1.3 moved, the
+outline, pins and pin order are unchanged, and the clock trees gained 16 registers on existing
+leaves. The ports, their budgets and the lane windows are those of release 1.3 within 0.1 ps
+(``runs/trial-43.rst``). The 15 core_clk scan chains hold 826 to 828 flops and the hclk chain 505.
+Release 1.4's views are in ``views/eco2/``, built by ``make eco2-views`` from ``build/eco2/final/``.
 
 Open items
 ----------

@@ -11,7 +11,7 @@ common grid. Where a frame does not fit, or has not arrived, the beam sends a du
 The block is one flat level, ``bowfin_sfa``, in ASAP7, with the core clock at 1.0625 GHz (941 ps).
 From the first anchor on every lane sends one symbol per cycle, so the eight lanes carry 8.5 Gsym/s.
 What is seen at the ports and registers, with every rule needed to verify it, is in the interface
-specification (``interface.rst``). This plan explains how the block does it and why it is built
+specification. This plan explains how the block does it and why it is built
 that way.
 
 Data flow
@@ -529,8 +529,9 @@ Changes since the freeze:
        the event counters. With a register per unit the synchronizer's net has 26 reset registers and
        16 ready gates as loads, and each unit's net serves that unit alone.
 
-ECO 1 (release 1.3) changes ``ahb_regs.sv`` through a patch outside ``rtl/`` (see ECO 1 below), so
-the frozen RTL builds release 1.2 as before.
+ECO 1 (release 1.3) changes ``ahb_regs.sv``, and ECO 2 (release 1.4) ``beam_input.sv`` and
+``frame_queue.sv``, through patches outside ``rtl/`` (see the ECO sections below), so the frozen RTL
+builds release 1.2 as before.
 
 ECO 1: counters restarted by SNAPSHOT
 -------------------------------------
@@ -651,3 +652,112 @@ are therefore:
      - at most 6,000
      - about 4,700 nets with a changed pin or a removed driver, with a quarter on top for
        neighbours that the router rips up
+
+ECO 2: frame kept at an early anchor, frame end at the next in_sof
+------------------------------------------------------------------
+
+Release 1.4 mends two faults of releases 1.2 and 1.3 as a second ECO, on release 1.3's final
+database. Neither changes a rule of the interface specification: both are places where the RTL broke
+one. The RTL and the bench of release 1.3 stay as they are, and the change is a patch in
+``eco/eco2/`` that make applies after ECO 1's.
+
+Logic
+~~~~~
+
+**Early anchor on a frame's first slot.** The scheduler's decision reaches ``frame_queue`` as
+``start_frame`` in the last slot before the CU, and the reader starts the frame on that edge. An
+early anchor whose header begins exactly at the CU's first slot arrives as ``cut`` one cycle later, in
+the slot that would have been the frame's first. Release 1.3 popped the head and counted the frame at
+the start, so the cut then closed a frame that had sent nothing, and the frame was lost. The reader
+now keeps a register, ``starting``, loaded with ``start_frame & ~cut & head_valid``, which is high in
+the cycle of the frame's first slot. The head of the descriptor queue is popped, and a frame with
+symbols counted in ``played_count``, only in that cycle and only without a cut. A cut in that cycle
+ends the reader's frame but closes no entry (``close_frame`` is ``playing & ((cut & ~starting) |
+frame_end)``), so the descriptor stays at the head and starts again at the new superframe's first
+decision. The prefetcher is not told either: the entry is not closed, so it keeps the frame's words,
+tagged with the frame's sequence number, and since ``played_count`` did not move, the reader takes
+them at the restart. A cut one cycle later closes the frame as before, after its first slot. An
+anchor one cycle earlier cannot meet a decision, because no decision is taken at an anchor's edge.
+The frame before the starting one ends in the decision's cycle, so its close is never in the
+``starting`` cycle. Dummy frames take the same path. A drop is applied as before, on the decision's
+edge.
+
+**Frame end known at the next in_sof.** The input stage marked a frame complete, and wrote its odd
+last half word, only when the next frame's ``in_sof`` left the input stage, which needs that frame's
+descriptor. A short frame then waited for the next descriptor before it could start, its missing
+slots were counted as underruns, and with the descriptor queue full the beam stopped for good. The
+input stage now keeps a register, ``receive_ended``, and ends the frame in the first cycle in which
+the next ``in_sof`` waits in its main register (``frame_ending``). It marks the entry complete, writes
+the half word if there is one, clears the pair register and sets ``receive_ended``. The next frame's
+descriptor then takes the ``in_sof`` as before, and clears ``receive_ended``. When the descriptor is
+already there, both happen in the same cycle, as in release 1.3.
+
+Once a short frame is complete, it starts at the next decision. The prefetcher leaves it at its end
+word with an end marker, and passes dummy entries without a start word, so it never waits for the
+next frame's descriptor. After the frame's last slot the closed entry sets ``discarding``, so the
+input stage no longer holds it either, and the entry is freed and the waiting descriptor can enter.
+The deadlock is gone for every ``DESC_DEPTH``, because neither a frame's start nor its entry's release
+depends on a later descriptor.
+
+The reference model schedules descriptors without the timing of the input channels, so neither
+fault is within its scope, and it is unchanged. The bench patch adds both cases, with the anchor at
+each edge around the first slot and the short frame with a full queue, to the runs ``anchors`` and
+``integrity``.
+
+Timing
+~~~~~~
+
+All the new paths are core_clk paths inside one beam's input and queue units. ``frame_ending`` starts
+at five registers of the input stage and the symbol queue's ``word_space``, and replaces the longer
+``sof_go`` term (which also decoded the input descriptor) in front of the entries' end groups, the
+word pointer and the write staging. ``starting`` feeds the head pointer, the entries' closed flags and
+the played-frame count through one or two gates. No path crosses a clock, and no constraint changes.
+
+Cells and placement
+~~~~~~~~~~~~~~~~~~~
+
+The stage scripts are ECO 1's (``eco/scripts``), run on release 1.3's final database with ECO 2's list
+of changed pins. In each beam the changed registers are the head pointer (4 bits), the played-frame
+count (4), each entry's closed flag, complete flag and odd flag (3 x 8), the enables of the entries'
+end clock gates (8), the pair register (1), the word pointer (8), the write staging's valid bit (1),
+its pointer (8) and its clock-gate enable (1), 59 pins in a beam and 472 in all, and the two new
+registers of each beam, 16 in all. The flow's clock tree stage copied some clock gates into the other
+clock regions of their registers, on the gate's enable net, and the script moves each copy's enable
+to the new cone with its gate's. The new cells are named with the prefix ``eco2_`` and are placed and
+legalized with every cell of release 1.3 locked. Each new register is a scan flop on the clock leaf
+of the nearest ungated register and follows it in its chain.
+
+Targets
+~~~~~~~
+
+The patched RTL synthesizes to 50,129 cells against 50,031 for release 1.3 (98 more). Its cones of
+the changed pins hold 2,541 cells, back to 976 nets of registers, ports and kept wrappers, and the
+ECO adds the 16 registers. The cones that they replace in release 1.3's final database are larger in
+the netlist (2,334 cells), but most of their gates also serve unchanged registers of the same units
+and stay. Only 1,147 cells serve nothing else and are removed. The timing repair on the new nets and the hold repair on the new paths
+add buffers. The nets that the router must route again are the new cones' nets (about 2,541, one for
+each new cell), the 976 nets that feed them, the 472 nets that lose a changed pin, the eight gate
+copies' enables, the new registers' clock, scan and enable links (48), and the nets of the 1,147
+removed cells, about 5,200 in all, and the router rips up some neighbours. The ECO's own targets,
+which its sign-off configuration holds as goals, are therefore:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - figure
+     - target
+     - derivation
+   * - ``cells_moved``
+     - 0
+     - no cell of release 1.3 moves
+   * - ``cells_added``
+     - at most 3,200
+     - 2,541 cone cells and 16 registers, with a quarter on top for buffers and hold repair
+   * - ``cells_removed``
+     - at most 1,250
+     - the 1,147 cells of the old cones that serve nothing else, and the buffers that only they used
+   * - ``nets_rerouted``
+     - at most 6,500
+     - about 5,200 nets with a changed pin or a removed driver, with a quarter on top for neighbours
+       that the router rips up
