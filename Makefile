@@ -7,7 +7,8 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 CONFIG := signoff/bowfin_sfa.toml
 
-.PHONY: all model cases bench function ci ci-function early signoff clean
+.PHONY: all model cases bench function ci ci-function early signoff signoff-release signoff-ecos signoff-eco1 \
+	signoff-eco2 clean
 
 all: place
 
@@ -39,14 +40,35 @@ ci-function:
 	$(MAKE) --no-print-directory -j 3 --output-sync=target function eco1-bench eco2-function
 
 # everything from a clean checkout to GDS: release 1.2, ECO 1 on its database and ECO 2 on ECO 1's,
-# each with the sign-off command and the own scripts. Every step runs whatever an earlier one gave,
-# and the target fails if any did.
+# each with the sign-off command and the own scripts. Each database is built before anything that
+# reads it starts; then a release's checks run beside the next ECO. Every step runs whatever an
+# earlier one gave, and the target fails if any did.
 signoff:
+	status=0; \
+	$(MAKE) --no-print-directory $(FINAL_GDS) $(CLOCK_REPORTS) || status=1; \
+	$(MAKE) --no-print-directory -j 2 --output-sync=line signoff-release signoff-ecos || status=1; \
+	exit $$status
+
+signoff-release:
 	status=0; \
 	$(MAKE) --no-print-directory flow-signoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-ecos:
+	status=0; \
+	$(MAKE) --no-print-directory $(eco1_FINAL_GDS) $(eco1_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory -j 2 --output-sync=line signoff-eco1 signoff-eco2 || status=1; \
+	exit $$status
+
+signoff-eco1:
+	status=0; \
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	exit $$status
+
+signoff-eco2:
+	status=0; \
 	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
 	exit $$status
