@@ -9,54 +9,58 @@ running at 1.0625 GHz (941 ps) and carrying one symbol per beam per cycle, 8.5 G
 
 <img src="runs/clean-24-final.png" width="280" alt="final placement, clean-24: registers by unit (input blue, queue green, insertion and lanes orange, scheduler red, AHB registers purple), SRAMs black with the crossings between them">
 
+**Release 1.4 (ECO 2) is not yet signed off.** It mends two faults of releases 1.2 and 1.3: an early
+anchor whose header lands on a decided frame's first slot lost that frame, and a frame's end was
+known only once the next frame's descriptor had been taken, so a short frame could stop its beam for
+good (the integration notes, Release 1.4). It is a second engineering change order, on release 1.3's
+final database (the plan, ECO 2): the RTL and bench changes are the patches in `eco/eco2/`, which make
+applies after ECO 1's, and `make eco2` builds it. Its first run, trial-43, ran on release 1.3's
+database as `make eco` rebuilt it on this machine (byte for byte clean-28's). It passed every check
+of its sign-off configuration but `record`, which had no rows for it yet, and every own script
+(`runs/trial-43.rst`). No cell of release 1.3 moved: the ECO added 2,557 cells, removed 1,147 and
+rerouted 5,381 nets. Release 1.4 is signed off only once `make signoff` from a clean checkout has
+passed on every configuration, which has not been run yet. Until then the table gives trial-43's
+figures.
+
+**Release 1.3 (ECO 1) is signed off: commit dce828e, run clean-28.** A `SNAPSHOT` write with bits 0
+and 1 set also restarts every counter on the copy edge (the interface specification, Restart with the
+snapshot). It is an ECO on release 1.2's final database (the plan, ECO 1), whose patches are
+`eco/*.patch`. `make signoff` from a clean checkout of dce828e, with an empty HOME, built release 1.2
+byte for byte as clean-24, then the ECO, and gave SIGNOFF PASS for both configurations
+(`bowfin_sfa` and `bowfin_sfa_eco1`); every own script passed on both final databases, and `signoff
+run --release` passed on both (`runs/clean-28.rst`). Its views and lane table are in `views/eco1/`.
+
 **Release 1.2 is signed off: commit b78ab3f, run clean-27.** `make signoff` from a clean checkout
 of b78ab3f, with an empty HOME, went from synthesis to GDS, the hand-off views, every check of the
 sign-off command in both modes and the project's own scripts. The sign-off command gave SIGNOFF PASS
-(29 checks passed, the committed views rebuilt and the recorded figures met), every own script
-passed, and `signoff run --release` on that build gave SIGNOFF PASS (`runs/clean-24.rst`, Rebuilds
-of the release). Its databases, from the floorplan to the final layout, are byte for byte those of
-clean-24 (the flow of commit 3d6b755), whose figures, views and lane table the repository holds;
-clean-26 (commit 66ce356) built the same and passed the same way.
-Release 1.2 stands the SRAMs of each column 5.28 um apart, where M2 and M4 cross the column, and
-keeps every clock net within the region between the columns, but for ten trunks through the
-crossings (see the plan, Floorplan and Clock tree). The RTL is frozen (see the plan, RTL freeze).
-Release 1.1 (the flow of commit aa016e6, its files in 97b3a7e, runs clean-19 and clean-21) and
-release 1.0 (commit 78d3b7a, run clean-16) build from their commits.
+(29 checks passed), every own script passed, and `signoff run --release` on that build gave SIGNOFF
+PASS (`runs/clean-24.rst`). Its databases are byte for byte those of clean-24 (the flow of commit
+3d6b755), whose figures, views and lane table the repository holds in `views/`. The RTL in `rtl/` is
+release 1.2's and is frozen (see the plan, RTL freeze). Release 1.1 (the flow of commit aa016e6, its
+files in 97b3a7e, runs clean-19 and clean-21) and release 1.0 (commit 78d3b7a, run clean-16) build
+from their commits.
 
-**Release 1.3 (ECO 1) is signed off: commit dce828e, run clean-28.** It adds one function to release
-1.2: a `SNAPSHOT` write with bits 0 and 1 set also restarts every counter on the copy edge (the
-interface specification, Restart with the snapshot). It is an engineering change order on release
-1.2's final database (the plan, ECO 1): release 1.2's RTL, bench and flow stay as they are, the change
-is the patch set in `eco/`, and `make eco` builds it on the database that `make` builds for release
-1.2. `make signoff` from a clean checkout of dce828e, with an empty HOME, built release 1.2 byte for
-byte as clean-24, then the ECO, and gave SIGNOFF PASS for both configurations (`bowfin_sfa` and
-`bowfin_sfa_eco1`), every own script passed on both final databases, and `signoff run --release`
-passed on both (`runs/clean-28.rst`). No cell of release 1.2 moved: the ECO added 1,919 cells, removed
-1,554 and rerouted 4,356 nets. Release 1.2 stays buildable and signed off from its commit b78ab3f, and
-its views and lane table stay in `views/`; release 1.3's are in `views/eco1/`. The table gives release
-1.3's figures.
-
-| target (SS, 0.63 V, 100 C, with OCV) | specification | release 1.3 | run |
+| target (SS, 0.63 V, 100 C, with OCV) | specification | release 1.4, trial run (release 1.3 where it differs) | run |
 |---|---|---|---|
-| core_clk period, setup | 941 ps, 28 ps uncertainty | +12.0 ps at SS on a lane output and +17.6 ps on register paths, +19.0 ps at FF, both modes (release 1.2: +12.0, +17.5, +19.0) | clean-28 |
-| hold, SS and FF | 8 ps uncertainty | +11.6 ps at SS, +4.3 ps at FF; shift mode +4.3 ps at SS, +3.8 ps at FF (release 1.2: +11.6, +4.6; +4.5, +3.7) | clean-28 |
-| core_clk skew | 80 ps | 68.7 ps at SS, 44.4 ps at FF (own script) | clean-28 |
-| insertion delay, sinks and fwd_clk pins | 350 ps | 340.2 ps at SS, 210.6 ps at FF, from the core_clk port buffer's input (own script) | clean-28 |
-| lane data to its forwarded clock | within 35 ps at SS and FF | every lane within 18.4 ps at SS and 11.0 ps at FF (`views/eco1/lane_timing.csv`, the same windows as release 1.2) | clean-28 |
-| lane-to-lane forwarded clocks | 150 ps | 8.7 ps at SS | clean-28 |
-| port registers against their mean | 25 ps | 20.3 ps at SS, 15.2 ps at FF (own script); 19.3 ps at SS (sign-off command) | clean-28 |
-| SRAM clock pins against their input registers | 40 ps | 32.4 ps at SS | clean-28 |
-| clock nets across an SRAM column | only the flow's own trunks | 0 others; release 1.2's trunks | clean-28 |
-| clock-pin slew at TT | 60 ps | 30.4 ps (sign-off command), 43.7 ps at most on every clock-tree pin (own script) | clean-28 |
-| signal slew | 320 ps | 310 ps | clean-28 |
-| SLVT share of cells | 28% or less | 14.00% | clean-28 |
-| outline, utilization | 1.4 to 1, 52% at start; die area goal 19,510 um2 or less | core 114.48 x 159.84 um (1.40), die 118.80 x 164.16 um = 19,502 um2; 64.3% final | clean-28 |
-| placed cells | about 49,000 | 50,031 after synthesis, 57,125 final (release 1.2: 49,940 and 56,760) | clean-28 |
-| ECO 1 | no cell of release 1.2 moved; the plan's targets | 0 moved, 1,919 added (at most 2,400), 1,554 removed (at most 1,650), 4,356 nets rerouted (at most 6,000) | clean-28 |
-| signal routing | M1 to M7 | M2 to M7, no violation after routing; the ECO kept M6 and M7 but for 18 nets | clean-28 |
-| static IR drop | 2.5% per rail | 2.03% (3.5 mW a SRAM, an estimate) | clean-28 |
+| core_clk period, setup | 941 ps, 28 ps uncertainty | +12.0 ps at SS on a lane output and +17.3 ps on register paths (+17.6), +19.0 ps at FF, both modes | trial-43 |
+| hold, SS and FF | 8 ps uncertainty | +11.6 ps at SS, +4.3 ps at FF; shift mode +3.6 ps at SS, +3.4 ps at FF (+4.3, +3.8), on a chain's first scan input | trial-43 |
+| core_clk skew | 80 ps | 69.9 ps at SS (68.7), 44.8 ps at FF (44.4) (own script) | trial-43 |
+| insertion delay, sinks and fwd_clk pins | 350 ps | 340.2 ps at SS, 210.6 ps at FF, from the core_clk port buffer's input (own script) | trial-43 |
+| lane data to its forwarded clock | within 35 ps at SS and FF | every lane within 18.4 ps at SS and 11.0 ps at FF (`views/eco2/lane_timing.csv`, the same windows as releases 1.2 and 1.3) | trial-43 |
+| lane-to-lane forwarded clocks | 150 ps | 8.7 ps at SS | trial-43 |
+| port registers against their mean | 25 ps | 20.0 ps at SS (20.3), 15.1 ps at FF (15.2) (own script); 19.1 ps at SS (sign-off command) | trial-43 |
+| SRAM clock pins against their input registers | 40 ps | 31.4 ps at SS (32.4) | trial-43 |
+| clock nets across an SRAM column | only the flow's own trunks | 0 others; release 1.2's trunks | trial-43 |
+| clock-pin slew at TT | 60 ps | 30.4 ps (sign-off command), 43.7 ps at most on every clock-tree pin (own script) | trial-43 |
+| signal slew | 320 ps | 313 ps (310) | trial-43 |
+| SLVT share of cells | 28% or less | 14.54% (14.00%) | trial-43 |
+| outline, utilization | 1.4 to 1, 52% at start; die area goal 19,510 um2 or less | core 114.48 x 159.84 um (1.40), die 118.80 x 164.16 um = 19,502 um2; 64.9% final (64.3%) | trial-43 |
+| placed cells | about 49,000 | 50,129 after synthesis, 58,535 final (release 1.3: 50,031 and 57,125) | trial-43 |
+| ECO 2 | no cell of release 1.3 moved; the plan's targets | 0 moved, 2,557 added (at most 3,200), 1,147 removed (at most 1,250), 5,381 nets rerouted (at most 6,500) | trial-43 |
+| signal routing | M1 to M7 | M2 to M7, no violation after routing; the ECO kept M6 and M7 but for 126 nets | trial-43 |
+| static IR drop | 2.5% per rail | 2.03% (3.5 mW a SRAM, an estimate) | trial-43 |
 | throughput | 8 lane symbols a cycle, 100% payload fill | 8.0 and 100 | bench `workload` |
-| mutants | (sign-off bar 85%) | 93.3% (28 of 30) by the design's own bench at `--release`, as release 1.2; survivors 13 and 23 (Open items); 100% line and branch coverage of the patched RTL | clean-28 |
+| mutants | (sign-off bar 85%) | 93.3% (28 of 30) by the design's own bench, as release 1.3; 100% line and branch coverage of the patched RTL | trial-43 |
 
 Figures that involve the SRAMs rest on their typical-only Liberty view and are estimates. The run
 records are in `runs/` (`index.rst` is the table of runs); the integration notes are in
@@ -74,8 +78,8 @@ records are in `runs/` (`index.rst` is the table of runs); the integration notes
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | synthesis settings (ORFS) and the project's own Tcl stages |
 | `signoff/` | the sign-off configuration, the specification's locked limits, the list of open items (`pending`) and the project's own scripts (`scripts/`) |
-| `views/` | hand-off views kept in the repository, all generated: the LEF abstract and the timing models at SS, TT and FF (`make views`), and the per-lane data-to-clock spread at SS and FF (`lane_timing.csv`, `make own-lane-table`); release 1.3's in `views/eco1/` |
-| `eco/` | ECO 1: the patches to the RTL, the reference model and the bench, the ECO's synthesis settings, design file and stage scripts |
+| `views/` | hand-off views kept in the repository, all generated: the LEF abstract and the timing models at SS, TT and FF (`make views`), and the per-lane data-to-clock spread at SS and FF (`lane_timing.csv`, `make own-lane-table`); release 1.3's in `views/eco1/`, release 1.4's in `views/eco2/` |
+| `eco/` | the ECOs: ECO 1's patches to the RTL, the reference model and the bench, its design file and changed-pin list; ECO 2's in `eco/eco2/`; the synthesis settings and the stage scripts (`scripts/`) that both use, and their make targets (`eco.mk`) |
 | `runs/` | the table of runs, a record of each run that decided something, and the figures recorded by the sign-off command (`signoff.csv`) |
 
 ## Use
@@ -83,12 +87,12 @@ records are in `runs/` (`index.rst` is the table of runs); the integration notes
 The tools are those installed on the machine: Yosys with its built-in slang reader, OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, Icarus Verilog, KLayout and the sign-off command
 `signoff`, which is the project's sign-off and is needed for every check. The view port check needs
-`tclsh`, and the ECO's sources need `patch`. `build/` holds all results
+`tclsh`, and the ECOs' sources need `patch`. `build/` holds all results
 and may be a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks of both models, `signoff run --only lock,design,bench,coverage,mutants` on both configurations, the view port check, the flow through placement and scan stitching, the floorplan check and `signoff run --early` on that database |
+| `make ci` | the test command: model self-checks of the reference model and the ECOs' patched model, `signoff run --only lock,design,bench,coverage,mutants` on release 1.2's and ECO 2's configurations and `--only lock,design,bench` on ECO 1's, the view port check, the flow through placement and scan stitching, the floorplan check and `signoff run --early` on that database |
 | `make model` | the reference model's self-checks |
 | `make bench` | the bench on the RTL through the sign-off command |
 | `make function` | the bench, coverage and mutants through the sign-off command |
@@ -103,12 +107,12 @@ and may be a link to a cache folder.
 | `make views-update` | copies the built LEF and Liberty into `views/` |
 | `make views-check` | holds the committed LEF and Liberty to the ports and directions of the RTL |
 | `make own-checks` | the project's own scripts on the final database: clock tree, lane table, cell mix, scan shift, four-state run, view ports |
-| `make eco` | ECO 1 on release 1.2's final database: the patched sources under `build/eco/src`, their synthesis, the changed cones, placement, routing, hold repair, fill and GDS under `build/eco/final/` |
-| `make eco-function` | the ECO's bench, coverage and mutants on the patched sources through the sign-off command |
-| `make eco-views`, `eco-views-update` | release 1.3's hand-off views under `build/eco/views/`, and its LEF and Liberty copied into `views/eco1/` |
-| `make eco-own-checks` | the own scripts on the ECO's final database and the patched RTL |
-| `make eco-except` | renews the frozen check's list of removed cells and added registers (`signoff/bowfin_sfa_eco1.except.toml`) from the ECO stage's lists |
-| `make signoff` | everything from a clean checkout to GDS for release 1.2, then ECO 1 on it, each with the sign-off command and the own scripts (hours) |
+| `make eco1`, `make eco2` | ECO 1 on release 1.2's final database, and ECO 2 on ECO 1's: the patched sources under `build/ecoN/src` (`build/eco/` for ECO 1), their synthesis, the changed cones, placement, routing, hold repair, fill, GDS, the picture of the ECO's cells and the route changes |
+| `make eco1-function`, `eco2-function` | the ECO's bench, coverage and mutants on the patched sources through the sign-off command (`-bench` for the bench alone) |
+| `make eco1-views`, `eco1-views-update` | the release's hand-off views under the ECO's build folder, and its LEF and Liberty copied into `views/eco1/` (`eco2-*`: `views/eco2/`) |
+| `make eco1-own-checks`, `eco2-own-checks` | the own scripts on the ECO's final database and the patched RTL |
+| `make eco1-except`, `eco2-except` | renews the frozen check's list of removed cells and added registers (`signoff/bowfin_sfa_ecoN.except.toml`) from the ECO stage's lists |
+| `make signoff` | everything from a clean checkout to GDS: release 1.2, ECO 1 on it and ECO 2 on ECO 1, each with the sign-off command and the own scripts; each database is built first, then its checks run beside the next ECO (hours) |
 
 ## Own checks
 
@@ -130,6 +134,15 @@ The bad inputs were made by hand from the named databases and files and are not 
 
 ## Open items
 
+- Release 1.4 is not signed off: `make signoff` from a clean checkout, which builds release 1.2,
+  ECO 1 and ECO 2 in turn and runs every configuration's sign-off and the own scripts, has not been
+  run at the commit that holds ECO 2. Trial-43 ran the ECO's stages, its sign-off configuration and
+  the own scripts on release 1.3's database as rebuilt here.
+- ECO 2's bench cases (in `eco/eco2/tb.patch`) have known limits. The anchor case runs in one
+  configuration (`SF_CUS` = 10, `PILOT_SPACING` = 9), with no pilot CU between the cut frame and the
+  one behind it. The short-frame cases stand at fixed positions in the superframe. Only the case
+  with the full descriptor queue lists what each data CU carried; the other two rely on the bench's
+  lane checker for the dummy CUs that follow.
 - The clock tree stage's steps that keep the tree within the regions between the SRAM columns have
   known faults, which the design review lists as G1 to G4 with what each needs (G5 to G8 are fixed).
   The moves treat the register tree and the clock-gate tree as one, so some moved branches stand a
@@ -174,8 +187,9 @@ The bad inputs were made by hand from the named databases and files and are not 
   lanes, not the model's. An RTL copy that clears the restart bit on `hresetn` passes every run,
   because at the stated clocks the core always copies within one hclk cycle of the request rising,
   which is the plan's own argument for leaving the bit without a reset.
-- The mutant draw of the sign-off command leaves mutant 23 (above) as the only survivor of the ECO's
-  bench. A second draw (seed 2) left beam 6's `near_end` stuck at 0 in `frame_queue.sv` alive,
+- The mutant draw of the sign-off command leaves mutant 23 (above) as the only survivor of ECO 1's
+  bench. ECO 2's configuration draws the same two survivors, numbered 13 and 24, and the extra
+  bench catches 13 there too. A second draw (seed 2) left beam 6's `near_end` stuck at 0 in `frame_queue.sv` alive,
   release 1.2 logic whose effect needs a frame's last words to arrive inside a window where the order
   is free, and no run stalls the mapper that precisely. No test was added for it yet.
 - The sign-off command's deck run checks a fifth of the layout's 10 um windows (its rule for dies
