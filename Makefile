@@ -61,16 +61,10 @@ signoff-ecos:
 	$(MAKE) --no-print-directory -j 2 --output-sync=line signoff-eco1 signoff-eco2 || status=1; \
 	exit $$status
 
-signoff-eco1:
+signoff-eco1 signoff-eco2: signoff-eco%:
 	status=0; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
-	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
-	exit $$status
-
-signoff-eco2:
-	status=0; \
-	$(MAKE) --no-print-directory eco2-signoff || status=1; \
-	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco$*-signoff || status=1; \
+	$(MAKE) --no-print-directory eco$*-own-checks || status=1; \
 	exit $$status
 
 early: $(PLACED_ODB)

@@ -408,8 +408,8 @@ standard cells without tap and end cells.
      - +3.4 (shift, FF)
      - 0
      - 0
-     - 2,557 cells added, 1,147 removed, none moved; ECO sign-off passed all but ``record``, then
-       recorded
+     - 2,557 cells added, 1,147 removed, none moved; ECO sign-off passed all but ``record``, and
+       SIGNOFF PASS once recorded
 
 Records: ``trial-01-02.rst``, ``route-03.rst``, ``route-04.rst``, ``route-05.rst``, ``clean-06.rst``,
 ``clean-08.rst``, ``trial-09-10.rst``, ``clean-12.rst``, ``trial-13-15.rst``, ``clean-16.rst``,

@@ -35,3 +35,21 @@ bowfin_sfa_eco1,setup_slack_ns,0.011999
 bowfin_sfa_eco1,synth_cells,50031
 bowfin_sfa_eco1,timed_endpoints,54318
 bowfin_sfa_eco1,wire_length_um,309658
+bowfin_sfa_eco2,bench_lane_symbols_per_cycle,8
+bowfin_sfa_eco2,bench_payload_fill_pct,100
+bowfin_sfa_eco2,bench_workload_end_ns,20903
+bowfin_sfa_eco2,bench_workload_start_ns,4643
+bowfin_sfa_eco2,cell_area_um2,9514.7
+bowfin_sfa_eco2,core_area_um2,18298.5
+bowfin_sfa_eco2,die_area_um2,19502.2
+bowfin_sfa_eco2,excepted_endpoints,1114
+bowfin_sfa_eco2,exceptions,16
+bowfin_sfa_eco2,hold_slack_ns,0.003425
+bowfin_sfa_eco2,max_delays_ns,14.941
+bowfin_sfa_eco2,multicycles,-1
+bowfin_sfa_eco2,period_ns,0.941
+bowfin_sfa_eco2,power_mw,100.395
+bowfin_sfa_eco2,setup_slack_ns,0.012
+bowfin_sfa_eco2,synth_cells,50129
+bowfin_sfa_eco2,timed_endpoints,54382
+bowfin_sfa_eco2,wire_length_um,321979

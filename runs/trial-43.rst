@@ -99,6 +99,11 @@ before it wrote a database. ECO 1's final database was checked unchanged (MD5 as
 release and ECO 1 builds were then given times older than ECO 2's. In a clean build this cannot
 happen, because every stage is built in order.
 
+ECO 1 was then rebuilt in a checkout of its own from the new scripts (commit d6ac6f5), from the
+same release 1.2 database: its routed and final databases and its final DEF are byte for byte
+trial-42's and clean-28's (MD5 29c5d1c1... for the final database), so the generic scripts build
+release 1.3 as before.
+
 Own scripts on the ECO's database
 ---------------------------------
 
@@ -146,8 +151,27 @@ Sign-off
 
 The sign-off command on the ECO's configuration (``signoff run signoff/bowfin_sfa_eco2.toml``)
 passed 29 checks and failed ``record`` only, because ``runs/signoff.csv`` had no rows for the ECO yet.
-A second run with ``--record`` wrote them. The lock check is not applicable in the trial's checkout,
-which has no lock beside it.
+A second run with ``--record`` wrote them and passed the same checks:
+
+::
+
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS bowfin_sfa_eco2: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+The lock check is not applicable in the trial's checkout, which has no lock beside it; CI compares
+the lock. ``signoff run --release`` on the same build then passed with the recorded figures:
+
+::
+
+  PASS  mutants      2 of 2 items passed
+        note: survivor 13 (all): ... g_beam[6].u_queue.u_sram.read_enable stuck at 1 at pin ren_in ...
+        note: survivor 24 (all): ... 'slot_data & playing_symbols & ~ended' stuck at 1, in the logic of
+          g_beam[4].u_queue.take_upper
+  PASS  record       20 of 20 items passed
+  SIGNOFF PASS bowfin_sfa_eco2: 30 passed; not applicable: lock, antenna, levels, faults
+
+At the release bars the mutants count the design's own bench alone: 93.3% (28 of 30), with release
+1.2's two survivors.
 
 ::
 
@@ -214,5 +238,6 @@ What was not run
 Trial-43 is not a sign-off of release 1.4: it ran on a build whose release 1.2 and ECO 1 parts came
 from ``make eco`` at commit a3ad5a7, not from one clean checkout of the commit that holds ECO 2.
 ``make signoff`` from a clean checkout, ``signoff run --release`` on its build, and the check that
-the clean build's ECO 2 database equals trial-43's are still to be run. The worst shift-mode hold
+the clean build's ECO 2 database equals trial-43's are still to be run. The new order of ``make
+signoff``, which runs a release's checks beside the next ECO, has not been run yet either. The worst shift-mode hold
 path moved to a scan input, 0.4 to 0.7 ps below release 1.3's worst, and was not looked at further.

@@ -16,7 +16,8 @@ good (the integration notes, Release 1.4). It is a second engineering change ord
 final database (the plan, ECO 2): the RTL and bench changes are the patches in `eco/eco2/`, which make
 applies after ECO 1's, and `make eco2` builds it. Its first run, trial-43, ran on release 1.3's
 database as `make eco` rebuilt it on this machine (byte for byte clean-28's). It passed every check
-of its sign-off configuration but `record`, which had no rows for it yet, and every own script
+of its sign-off configuration but `record`, which had no rows for it yet. A run that recorded them
+gave SIGNOFF PASS, and so did `signoff run --release` on that build. Every own script passed
 (`runs/trial-43.rst`). No cell of release 1.3 moved: the ECO added 2,557 cells, removed 1,147 and
 rerouted 5,381 nets. Release 1.4 is signed off only once `make signoff` from a clean checkout has
 passed on every configuration, which has not been run yet. Until then the table gives trial-43's
@@ -60,7 +61,7 @@ from their commits.
 | signal routing | M1 to M7 | M2 to M7, no violation after routing; the ECO kept M6 and M7 but for 126 nets | trial-43 |
 | static IR drop | 2.5% per rail | 2.03% (3.5 mW a SRAM, an estimate) | trial-43 |
 | throughput | 8 lane symbols a cycle, 100% payload fill | 8.0 and 100 | bench `workload` |
-| mutants | (sign-off bar 85%) | 93.3% (28 of 30) by the design's own bench, as release 1.3; 100% line and branch coverage of the patched RTL | trial-43 |
+| mutants | (sign-off bar 85%) | 93.3% (28 of 30) by the design's own bench at `--release`, survivors 13 and 24 (release 1.2's, Open items); 100% line and branch coverage of the patched RTL | trial-43 |
 
 Figures that involve the SRAMs rest on their typical-only Liberty view and are estimates. The run
 records are in `runs/` (`index.rst` is the table of runs); the integration notes are in
