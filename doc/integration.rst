@@ -10,7 +10,8 @@ in the plan.
 
 Every figure below comes from run clean-24 (commit 3d6b755), a ``make signoff`` from a clean
 checkout, unless another run is named. Release 1.2 is run clean-27 (commit b78ab3f), whose layout and
-views are byte for byte clean-24's. Figures that involve the SRAMs rest on their typical-only
+views are byte for byte clean-24's. Release 1.3 is run clean-28 (commit dce828e) and release 1.4 run
+clean-29 (commit 6554ea6). Figures that involve the SRAMs rest on their typical-only
 Liberty view and are estimates.
 
 Views
@@ -324,7 +325,7 @@ no difference.
 The mend was made as an ECO on release 1.3's routed database: no cell of release 1.3 moved, the
 outline, pins and pin order are unchanged, and the clock trees gained 16 registers on existing
 leaves. The ports, their budgets and the lane windows are those of release 1.3 within 0.1 ps
-(``runs/trial-43.rst``). The 15 core_clk scan chains hold 826 to 828 flops and the hclk chain 505.
+(``runs/clean-29.rst``, ``runs/trial-43.rst``). The 15 core_clk scan chains hold 826 to 828 flops and the hclk chain 505.
 Release 1.4's views are in ``views/eco2/``, built by ``make eco2-views`` from ``build/eco2/final/``.
 
 Open items

@@ -410,12 +410,22 @@ standard cells without tap and end cells.
      - 0
      - 2,557 cells added, 1,147 removed, none moved; ECO sign-off passed all but ``record``, and
        SIGNOFF PASS once recorded
+   * - ``clean-29``
+     - make signoff from a clean checkout of 6554ea6: release 1.2, ECO 1, then ECO 2 (release 1.4)
+     - +12.0
+     - +12.0
+     - 0
+     - +3.4 (shift, FF)
+     - 0
+     - 0
+     - release 1.2 byte for byte clean-24's, ECO 1 clean-28's, ECO 2 trial-43's; SIGNOFF PASS on
+       all three configurations and at ``--release``
 
 Records: ``trial-01-02.rst``, ``route-03.rst``, ``route-04.rst``, ``route-05.rst``, ``clean-06.rst``,
 ``clean-08.rst``, ``trial-09-10.rst``, ``clean-12.rst``, ``trial-13-15.rst``, ``clean-16.rst``,
 ``trial-17-20.rst``, ``clean-19.rst``, ``trial-21-29.rst``, ``clean-23.rst``, ``trial-30-40.rst``,
 ``clean-24.rst`` (also clean-25 to clean-27 and trial-41), ``trial-42.rst`` (ECO 1), ``clean-28.rst`` (release 1.3),
-``trial-43.rst`` (ECO 2). Trial-09 and trial-10 stopped at global route, where both
+``trial-43.rst`` (ECO 2), ``clean-29.rst`` (release 1.4). Trial-09 and trial-10 stopped at global route, where both
 corners are loaded, so their lane and hold figures are estimates. The slack figures of route-03, clean-06, clean-08, trial-13, trial-14, clean-16, clean-19, clean-21, trial-28, clean-23 and clean-24 are the sign-off command's,
 on parasitics extracted from the routed layout. Route-04's and route-05's come from the flow's own
 clock report on the same kind of parasitics, since the sign-off command did not run on them (only

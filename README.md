@@ -9,19 +9,19 @@ running at 1.0625 GHz (941 ps) and carrying one symbol per beam per cycle, 8.5 G
 
 <img src="runs/clean-24-final.png" width="280" alt="final placement, clean-24: registers by unit (input blue, queue green, insertion and lanes orange, scheduler red, AHB registers purple), SRAMs black with the crossings between them">
 
-**Release 1.4 (ECO 2) is not yet signed off.** It mends two faults of releases 1.2 and 1.3: an early
-anchor whose header lands on a decided frame's first slot lost that frame, and a frame's end was
-known only once the next frame's descriptor had been taken, so a short frame could stop its beam for
-good (the integration notes, Release 1.4). It is a second engineering change order, on release 1.3's
-final database (the plan, ECO 2): the RTL and bench changes are the patches in `eco/eco2/`, which make
-applies after ECO 1's, and `make eco2` builds it. Its first run, trial-43, ran on release 1.3's
-database as `make eco` rebuilt it on this machine (byte for byte clean-28's). It passed every check
-of its sign-off configuration but `record`, which had no rows for it yet. A run that recorded them
-gave SIGNOFF PASS, and so did `signoff run --release` on that build. Every own script passed
-(`runs/trial-43.rst`). No cell of release 1.3 moved: the ECO added 2,557 cells, removed 1,147 and
-rerouted 5,381 nets. Release 1.4 is signed off only once `make signoff` from a clean checkout has
-passed on every configuration, which has not been run yet. Until then the table gives trial-43's
-figures.
+**Release 1.4 (ECO 2) is signed off: commit 6554ea6, run clean-29.** It mends two faults of
+releases 1.2 and 1.3: an early anchor whose header lands on a decided frame's first slot lost that
+frame, and a frame's end was known only once the next frame's descriptor had been taken, so a short
+frame could stop its beam for good (the integration notes, Release 1.4). It is a second engineering
+change order, on release 1.3's final database (the plan, ECO 2): the RTL and bench changes are the
+patches in `eco/eco2/`, which make applies after ECO 1's, and `make eco2` builds it. `make signoff`
+from a clean checkout of 6554ea6, with an empty HOME, built release 1.2 byte for byte as clean-24,
+ECO 1 byte for byte as clean-28 and ECO 2 byte for byte as its first run, trial-43, and gave SIGNOFF
+PASS for all three configurations (`bowfin_sfa`, `bowfin_sfa_eco1`, `bowfin_sfa_eco2`); every own
+script passed on the three final databases, and `signoff run --release` passed on all three
+(`runs/clean-29.rst`; the ECO's own account is `runs/trial-43.rst`). No cell of release 1.3 moved:
+the ECO added 2,557 cells, removed 1,147 and rerouted 5,381 nets. Its views and lane table are in
+`views/eco2/`.
 
 **Release 1.3 (ECO 1) is signed off: commit dce828e, run clean-28.** A `SNAPSHOT` write with bits 0
 and 1 set also restarts every counter on the copy edge (the interface specification, Restart with the
@@ -41,27 +41,27 @@ release 1.2's and is frozen (see the plan, RTL freeze). Release 1.1 (the flow of
 files in 97b3a7e, runs clean-19 and clean-21) and release 1.0 (commit 78d3b7a, run clean-16) build
 from their commits.
 
-| target (SS, 0.63 V, 100 C, with OCV) | specification | release 1.4, trial run (release 1.3 where it differs) | run |
+| target (SS, 0.63 V, 100 C, with OCV) | specification | release 1.4 (release 1.3 where it differs) | run |
 |---|---|---|---|
-| core_clk period, setup | 941 ps, 28 ps uncertainty | +12.0 ps at SS on a lane output and +17.3 ps on register paths (+17.6), +19.0 ps at FF, both modes | trial-43 |
-| hold, SS and FF | 8 ps uncertainty | +11.6 ps at SS, +4.3 ps at FF; shift mode +3.6 ps at SS, +3.4 ps at FF (+4.3, +3.8), on a chain's first scan input | trial-43 |
-| core_clk skew | 80 ps | 69.9 ps at SS (68.7), 44.8 ps at FF (44.4) (own script) | trial-43 |
-| insertion delay, sinks and fwd_clk pins | 350 ps | 340.2 ps at SS, 210.6 ps at FF, from the core_clk port buffer's input (own script) | trial-43 |
-| lane data to its forwarded clock | within 35 ps at SS and FF | every lane within 18.4 ps at SS and 11.0 ps at FF (`views/eco2/lane_timing.csv`, the same windows as releases 1.2 and 1.3) | trial-43 |
-| lane-to-lane forwarded clocks | 150 ps | 8.7 ps at SS | trial-43 |
-| port registers against their mean | 25 ps | 20.0 ps at SS (20.3), 15.1 ps at FF (15.2) (own script); 19.1 ps at SS (sign-off command) | trial-43 |
-| SRAM clock pins against their input registers | 40 ps | 31.4 ps at SS (32.4) | trial-43 |
-| clock nets across an SRAM column | only the flow's own trunks | 0 others; release 1.2's trunks | trial-43 |
-| clock-pin slew at TT | 60 ps | 30.4 ps (sign-off command), 43.7 ps at most on every clock-tree pin (own script) | trial-43 |
-| signal slew | 320 ps | 313 ps (310) | trial-43 |
-| SLVT share of cells | 28% or less | 14.54% (14.00%) | trial-43 |
-| outline, utilization | 1.4 to 1, 52% at start; die area goal 19,510 um2 or less | core 114.48 x 159.84 um (1.40), die 118.80 x 164.16 um = 19,502 um2; 64.9% final (64.3%) | trial-43 |
-| placed cells | about 49,000 | 50,129 after synthesis, 58,535 final (release 1.3: 50,031 and 57,125) | trial-43 |
-| ECO 2 | no cell of release 1.3 moved; the plan's targets | 0 moved, 2,557 added (at most 3,200), 1,147 removed (at most 1,250), 5,381 nets rerouted (at most 6,500) | trial-43 |
+| core_clk period, setup | 941 ps, 28 ps uncertainty | +12.0 ps at SS on a lane output and +17.3 ps on register paths (+17.6), +19.0 ps at FF, both modes | clean-29 |
+| hold, SS and FF | 8 ps uncertainty | +11.6 ps at SS, +4.3 ps at FF; shift mode +3.6 ps at SS, +3.4 ps at FF (+4.3, +3.8), on a chain's first scan input | clean-29 |
+| core_clk skew | 80 ps | 69.9 ps at SS (68.7), 44.8 ps at FF (44.4) (own script) | clean-29 |
+| insertion delay, sinks and fwd_clk pins | 350 ps | 340.2 ps at SS, 210.6 ps at FF, from the core_clk port buffer's input (own script) | clean-29 |
+| lane data to its forwarded clock | within 35 ps at SS and FF | every lane within 18.4 ps at SS and 11.0 ps at FF (`views/eco2/lane_timing.csv`, the same windows as releases 1.2 and 1.3) | clean-29 |
+| lane-to-lane forwarded clocks | 150 ps | 8.7 ps at SS | clean-29 |
+| port registers against their mean | 25 ps | 20.0 ps at SS (20.3), 15.1 ps at FF (15.2) (own script); 19.1 ps at SS (sign-off command) | clean-29 |
+| SRAM clock pins against their input registers | 40 ps | 31.4 ps at SS (32.4) | clean-29 |
+| clock nets across an SRAM column | only the flow's own trunks | 0 others; release 1.2's trunks | clean-29 |
+| clock-pin slew at TT | 60 ps | 30.4 ps (sign-off command), 43.7 ps at most on every clock-tree pin (own script) | clean-29 |
+| signal slew | 320 ps | 313 ps (310) | clean-29 |
+| SLVT share of cells | 28% or less | 14.54% (14.00%) | clean-29 |
+| outline, utilization | 1.4 to 1, 52% at start; die area goal 19,510 um2 or less | core 114.48 x 159.84 um (1.40), die 118.80 x 164.16 um = 19,502 um2; 64.9% final (64.3%) | clean-29 |
+| placed cells | about 49,000 | 50,129 after synthesis, 58,535 final (release 1.3: 50,031 and 57,125) | clean-29 |
+| ECO 2 | no cell of release 1.3 moved; the plan's targets | 0 moved, 2,557 added (at most 3,200), 1,147 removed (at most 1,250), 5,381 nets rerouted (at most 6,500) | clean-29 |
 | signal routing | M1 to M7 | M2 to M7, no violation after routing; the ECO kept M6 and M7 but for 126 nets | trial-43 |
-| static IR drop | 2.5% per rail | 2.03% (3.5 mW a SRAM, an estimate) | trial-43 |
+| static IR drop | 2.5% per rail | 2.03% (3.5 mW a SRAM, an estimate) | clean-29 |
 | throughput | 8 lane symbols a cycle, 100% payload fill | 8.0 and 100 | bench `workload` |
-| mutants | (sign-off bar 85%) | 93.3% (28 of 30) by the design's own bench at `--release`, survivors 13 and 24 (release 1.2's, Open items); 100% line and branch coverage of the patched RTL | trial-43 |
+| mutants | (sign-off bar 85%) | 93.3% (28 of 30) by the design's own bench at `--release`, survivors 13 and 24 (release 1.2's, Open items); 100% line and branch coverage of the patched RTL | clean-29 |
 
 Figures that involve the SRAMs rest on their typical-only Liberty view and are estimates. The run
 records are in `runs/` (`index.rst` is the table of runs); the integration notes are in
@@ -113,7 +113,7 @@ and may be a link to a cache folder.
 | `make eco1-views`, `eco1-views-update` | the release's hand-off views under the ECO's build folder, and its LEF and Liberty copied into `views/eco1/` (`eco2-*`: `views/eco2/`) |
 | `make eco1-own-checks`, `eco2-own-checks` | the own scripts on the ECO's final database and the patched RTL |
 | `make eco1-except`, `eco2-except` | renews the frozen check's list of removed cells and added registers (`signoff/bowfin_sfa_ecoN.except.toml`) from the ECO stage's lists |
-| `make signoff` | everything from a clean checkout to GDS: release 1.2, ECO 1 on it and ECO 2 on ECO 1, each with the sign-off command and the own scripts; each database is built first, then its checks run beside the next ECO (hours) |
+| `make signoff` | everything from a clean checkout to GDS: release 1.2, ECO 1 on it and ECO 2 on ECO 1, each with the sign-off command and the own scripts; each database is built first, then its checks run beside the next ECO (3 h 31 min in clean-29, 8 threads a step) |
 
 ## Own checks
 
@@ -135,10 +135,6 @@ The bad inputs were made by hand from the named databases and files and are not 
 
 ## Open items
 
-- Release 1.4 is not signed off: `make signoff` from a clean checkout, which builds release 1.2,
-  ECO 1 and ECO 2 in turn and runs every configuration's sign-off and the own scripts, has not been
-  run at the commit that holds ECO 2. Trial-43 ran the ECO's stages, its sign-off configuration and
-  the own scripts on release 1.3's database as rebuilt here.
 - ECO 2's bench cases (in `eco/eco2/tb.patch`) have known limits. The anchor case runs in one
   configuration (`SF_CUS` = 10, `PILOT_SPACING` = 9), with no pilot CU between the cut frame and the
   one behind it. The short-frame cases stand at fixed positions in the superframe. Only the case
