@@ -151,7 +151,9 @@ descriptor queue also holds the frame being sent and the frames whose symbols ar
 order. An entry is freed, and ``desc_ready`` rises if it was low for want of room, no later than the
 edge at which its frame's last slot is on the lane, or, for a dropped descriptor, the edge at which
 the first slot of the data CU that it was dropped for is on the lane. A dropped frame that has symbols
-is freed only once its ``in_sof`` has been accepted.
+is freed only once its ``in_sof`` has been accepted. If that is after the edge above, it is freed no
+later than 2 edges after the edge at which the ``in_sof`` is accepted, and each entry held behind it
+no later than 2 edges after the entry before it.
 
 Superframe
 ----------
@@ -290,9 +292,9 @@ once in ``SHORT``. A frame whose end becomes known only after its last slot has 
 ``SHORT``, and its missing slots are underruns. The block knows that a frame has ended once the next
 frame's ``in_sof`` has been accepted. A missing slot that leaves the lane at least 24 cycles after that
 is padding, and an earlier one may be an underrun. A frame with more than 90 L symbols (a **long
-frame**) is counted once in ``LONG``, at its first extra symbol, and so is a dropped frame. Its extra
-symbols are discarded up to the next ``in_sof``. Symbols that arrive for a frame
-whose slots are already used up are discarded. None of these moves a later frame: each frame starts at
+frame**) is counted once in ``LONG``, at its first extra symbol. A dropped frame with more than 90 L
+symbols is counted in the same way. Its extra symbols are discarded up to the next ``in_sof``.
+Symbols that arrive for a frame whose slots are already used up are discarded. None of these moves a later frame: each frame starts at
 its own ``in_sof``.
 
 Anchor

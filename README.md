@@ -189,5 +189,16 @@ The bad inputs were made by hand from the named databases and files and are not 
   bench catches 13 there too. A second draw (seed 2) left beam 6's `near_end` stuck at 0 in `frame_queue.sv` alive,
   release 1.2 logic whose effect needs a frame's last words to arrive inside a window where the order
   is free, and no run stalls the mapper that precisely. No test was added for it yet.
+- The bench's descriptor-room check (`check_descriptor_room` in `tb/bowfin_sfa_tb.sv`) fails when
+  `desc_ready` is low with fewer than `DESC_DEPTH` - 1 descriptors held and no frame of the bench's
+  own count arriving. That count drops a dropped frame's entry at its drop, so the check does not
+  allow for the case of the interface specification (Beam input) in which a dropped frame's
+  `in_sof` is accepted after the CU that it was dropped for and the entries behind it are held until
+  then, with only dummy descriptors behind it (the check is skipped while a frame with symbols is
+  held). Every bench run passes at release 1.4 (clean-29); whether any run reaches that case was not
+  looked into, and no run checks the freeing bound given there. A probe build of release 1.4's
+  sources with one added run of that case (`SF_CUS` 8, `PILOT_SPACING` 7; a 9-CU frame dropped,
+  whose `in_sof` comes in CU 3 of the next superframe, then seven dummy descriptors), kept outside
+  the repository, met the bound and failed the room check.
 - The sign-off command's deck run checks a fifth of the layout's 10 um windows (its rule for dies
   of this size), so the drc pass covers those windows only.
